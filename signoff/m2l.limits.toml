@@ -91,3 +91,10 @@ macro_mw.fakeregfile_64x64 = 3.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 1050
+
+# Outline fixed at RTL freeze: 1.4:1 at 54 % starting utilization
+# (die 165.888 x 118.530 um)
+[[goal]]
+figure = "die_area_um2"
+min = 19662
+max = 19663

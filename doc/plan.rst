@@ -365,11 +365,33 @@ a hard blockage and the rest a soft one.
 
 The power grid has follow-pin rails on M1 and M2, a mesh on M5 and M6 that also
 crosses every macro's M4 supply pins, and a top mesh on M8 and M9. The M9
-straps are the block's supply pins, and only vias land on M7. Static drop is
-judged from feed points on the M9 straps at a 50 um pitch for each rail. Macro
-power for this analysis is 6 mW for each fakeram_256x128, 4 mW for each
+straps are the block's supply pins, and only vias land on M7. Macro power for
+the drop analysis is 6 mW for each fakeram_256x128, 4 mW for each
 fakeregfile_128x64 and 3 mW for each fakeregfile_64x64. The limit is 3 % of
 the supply on each rail.
+
+The drop figures assume the following bump plan, which the chip must provide
+over each copy of the block. Each rail has its bumps on a square grid of
+50 um, and the VSS grid is offset from the VDD grid by 25 um in x, so that
+bump columns alternate between the rails. Over the die the array holds three
+columns and three rows of each rail, centred on the die, and each bump lands
+on the nearest M9 strap of its net.
+
+==============================  ===================================
+Bump plan                       Value
+==============================  ===================================
+Pitch within a rail             50 um in x and y
+VDD columns, x                  20.44, 70.44, 120.44 um
+VSS columns, x                  45.44, 95.44, 145.44 um
+Rows for both rails, y          9.27, 59.27, 109.27 um
+Bumps                           9 VDD, 9 VSS
+==============================  ===================================
+
+Each bump is modelled as one feed point on one strap, which overstates the
+drop under a real pad that lands on several straps of its net. The earlier
+plan of flow runs 11 to 13, with 12 VDD and 9 VSS points, loaded each VSS
+point with a third more current than a VDD point (m2l Design Review, finding
+R14).
 
 The clock enters on the south edge below the hub. The macros' clock pins are
 balanced with the flops, and registers on port paths lie within 30 ps of the

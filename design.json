@@ -65,7 +65,9 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=stallend",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/plan.rst",

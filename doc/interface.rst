@@ -121,6 +121,37 @@ the sweep, and EVENT.SWEEP_DONE is set when that beat is taken. While
 ``le_tvalid`` is low, ``le_tdata`` and ``le_tlast`` keep the values of the last
 beat offered, and they are 0 after reset.
 
+The emitter reads the first coefficient of a beat only while fewer than two
+earlier beats are read and not yet taken. While it waits with two such beats, a
+beat taken at edge T lets the first coefficient of the next beat be read at
+edge T + 1.
+
+2.5 Step timing
+---------------
+
+A step starts at a rising clk edge E, and the next descriptor, when it is
+offered, is accepted at edge E + 1. Entry e of the step, in pass p, is in S0 in
+the cycle that ends at edge E + 1 + e + 6 (p - 1), one cycle later for every
+frozen edge before it. When the next step's descriptor and operator buffer are
+ready, the next step starts at edge E + 960, or at edge E + 970 when it is the
+first step of a sweep that follows another sweep (m2l Multipole-to-Local
+Translation Engine, section 5). Each frozen edge of the step moves that start
+one cycle later.
+
+When the stall condition of an entry (m2l Multipole-to-Local Translation Engine,
+section 6.1) is unmet from the cycle that ends at edge S, in which the entry is
+in S0, until the cycle that ends at edge R, and no other entry's condition is
+unmet, edges S + 2 to R + 2 are frozen and the step takes R - S + 1 cycles
+longer. A condition met by the cycle that ends at edge S freezes no edge. The
+accumulator condition for output k is met from the cycle after the edge at which
+the emitter reads coefficient k of the last lane.
+
+For example, the pass 3 row end for output 30 (n = 7, m = 2) is step entry 872
+and is in S0 in the cycle that ends at edge E + 885. When the emitter of the
+previous sweep waits with beats 67 and 68 read and not taken, and beat 67 is
+taken at edge T, coefficient 30 of lane 3 is read at edge T + 1. The row end
+then freezes max(0, T - E - 883) edges.
+
 3 Registers
 ===========
 
@@ -149,7 +180,16 @@ BUSY is high while a descriptor is held, a step is in progress, the pipeline
 holds an entry or a sweep is being emitted. STATUS and STEP_COUNT have no
 reset value of their own in the pclk domain. They are loaded by every snapshot,
 and the first snapshot arrives within 60 ns after both resets have ended. STATUS, STEP_COUNT and the EVENT bits come from the core through
-the status handshake and lag the core by at most 60 ns. An EVENT bit is set by
+the status handshake and lag the core by at most 60 ns.
+
+Outside both resets, a snapshot is delivered at every third rising pclk edge
+(clk at 1.0 GHz, pclk at 200 MHz). A reset of either domain can shift these
+edges. STATUS and STEP_COUNT change only at a delivery edge, and both take the
+snapshot at that edge, as do the EVENT bits that it sets and ``irq``. EVENT bits
+are set only at delivery edges. Two reads with no delivery edge between them
+therefore return the same STATUS and STEP_COUNT.
+
+An EVENT bit is set by
 its event and cleared by writing 1 to it. When a set and a clear meet in one
 pclk cycle, the bit stays set. ``irq`` is a register that is high while any EVENT bit and its IRQ_ENABLE
 bit are both set. It changes at the same pclk edge as EVENT or IRQ_ENABLE.

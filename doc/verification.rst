@@ -28,6 +28,11 @@ test=reset_core             rst_n alone in mid-traffic, a transfer in the first 
 test=reset_apb              presetn alone in mid-traffic
 test=reset_min seed=3       both resets at minimum length, alone and together, from random
                             states and at each offset of a status transfer
+test=stallend               pass 3 row end of output 30 in a sweep's first step, with beat 67
+                            of the previous sweep taken at five edges around the stall onset,
+                            every step period to the cycle
+test=snapshot               STATUS and STEP_COUNT read back to back over 40 steps, reads
+                            between two delivery edges must agree, irq only on delivery edges
 ==========================  ==================================================================
 
 The lane and the top also have unit benches of their own under tests/unit/,
@@ -39,30 +44,36 @@ when a control output is X or Z after reset.
 2 Coverage and Mutants
 ======================
 
-The figures below come from the whole sign-off run on flow run 11, with the
-frozen RTL.
+The figures below come from sign-off runs on the frozen RTL made on
+2026-12-23: coverage from build/mut-helper/gates1 and mutants from
+build/mut-helper/mutants1. The bench runs of build/mut-helper/bench1 and the
+gate-level runs of build/mut-helper/gates1 pass, the latter on the synthesized
+netlist and the flow run 13 netlist from every start.
 
 ===========================  ====================  ===============
 Measure                      Result                Bar
 ===========================  ====================  ===============
-Lines                        99.9 % (838 of 839)   90 %
-Branches                     99.6 % (221 of 222)   90 %
-Mutants, all modules         29 of 30              26 of 30
-Mutants, control logic       19 of 20              14 of 20
+Lines                        99.9 % (835 of 836)   90 %
+Branches                     99.6 % (223 of 224)   90 %
+Mutants, all modules         30 of 30              26 of 30
+Mutants, control logic       20 of 20              14 of 20
 ===========================  ====================  ===============
 
-Two mutants survive. The first holds bit 0 of the S1 output index at 1 in the
-"accumulator not emitted" condition (stall control). It lengthens one stall by
-one cycle, and only when a pass 3 row end with an even index sits in S1 in the
-single cycle after the emitter reads that coefficient of the last lane. The
-specification does not fix the emitter's read timing or the exact cycle at
-which a stall ends, so the bench cannot tell the two apart without a
-cycle-exact model of the sequencer and emitter.
+The line and branch not reached are the row start of degree 0 in the
+sequencer's row table, which no row walk asks for.
 
-The second inverts the capture condition of the STATUS and STEP_COUNT
-registers in the pclk domain, so that they follow the core's snapshot register
-in every cycle but the capture cycle. The snapshot changes only when the core
-answers a request, so the registers then show the new snapshot a few pclk
-cycles earlier than the design does, well inside the 60 ns that the interface
-allows. A simulation without metastability cannot tell the two apart at the
-ports. Both survivors stay listed as weaknesses of the bench.
+Two mutants survived earlier runs, and each is now caught by a run written for
+it from timing that the interface specification states to the cycle. The first
+holds bit 0 of the S1 output index at 1 in the "accumulator not emitted"
+condition. It adds one frozen edge when the emitter reads coefficient k of the
+last lane (k even) in the cycle in which the row end of output k sits in S0.
+test=stallend places that read one edge after the row end reaches S0 in its
+first trial, and the mutant makes step 8 of the workload case 962 cycles long
+instead of 961 (m2l Interface Specification, section 2.5).
+
+The second inverts the capture condition of STEP_COUNT in the pclk domain, so
+that STEP_COUNT takes each snapshot two pclk edges before its delivery edge.
+test=snapshot finds the delivery edges from irq and reads STEP_COUNT and STATUS
+back to back, and the mutant gives two STEP_COUNT values between one pair of
+delivery edges, or a STEP_COUNT that disagrees with the TAG read beside it
+(m2l Interface Specification, section 3).

@@ -514,6 +514,7 @@ module m2l_tb;
   int          le_period       = 0;
   int          le_generation   = 0;
   int          sweep_end_cycle [MAX_STEPS];
+  int          le_accept_cycle [MAX_STEPS * LE_BEATS];
   real         last_sweep_end_ns = -1.0e9;
   int unsigned le_random       = 32'h5eed_0e1e;
 
@@ -543,7 +544,8 @@ module m2l_tb;
                          expected, expected_last, coefficient_text(expected[47:0]), coefficient_text(expected[95:48]),
                          le_tdata, le_tlast, coefficient_text(le_tdata[47:0]), coefficient_text(le_tdata[95:48])));
         end
-        le_beats_checked <= le_beats_checked + 1;
+        le_beats_checked      <= le_beats_checked + 1;
+        le_accept_cycle[next] <= cycle;
         if (expected_last) begin
           sweep_end_cycle[next / LE_BEATS] <= cycle;
           last_sweep_end_ns <= $realtime;
@@ -654,8 +656,9 @@ module m2l_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
-  int apb_random   = 32'h0a9b_0001;
-  int apb_accesses = 0;
+  int apb_random      = 32'h0a9b_0001;
+  int apb_accesses    = 0;
+  int apb_sample_edge = -1;
 
   // Starts the setup phase in the cycle after the current rising pclk edge.
   task automatic apb_access_from_edge(input logic [11:0] address, input logic write, input logic [31:0] write_data,
@@ -671,9 +674,10 @@ module m2l_tb;
     if (pready !== 1'b1) begin
       fail($sformatf("APB %s %h: pready low in the access phase", write ? "write" : "read", address));
     end
-    read_data    = prdata;
-    error        = pslverr;
-    apb_accesses = apb_accesses + 1;
+    read_data       = prdata;
+    error           = pslverr;
+    apb_sample_edge = pclk_cycle;
+    apb_accesses    = apb_accesses + 1;
     @(posedge pclk);
     apb_random = int'(xorshift(apb_random));
     psel    <= 1'b0;
@@ -1670,6 +1674,246 @@ module m2l_tb;
   endtask
 
   // ==========================================================================
+  // Run 11: end of an accumulator stall, to the cycle
+  // ==========================================================================
+  // The emitter of a sweep is held with beats 67 and 68 offered, so that the
+  // next sweep's first step reaches the pass 3 row end of output 30 (degree
+  // 7, order 2, step entry 872) before coefficient 30 of the last lane is
+  // read. Beat 67 is then taken at edges around the one that just avoids the
+  // stall, and every step period is checked to the cycle.
+  localparam int HELD_BEAT      = 18 * (LANES - 1) + 15 - 2;
+  localparam int ROW_END_OFFSET = 885;
+
+  task automatic run_stallend();
+    int offsets [5] = '{1, -1, 2, 0, 3};
+    int trial;
+    int targets;
+    int target_sweep [MAX_STEPS];
+    int target_step  [MAX_STEPS];
+    int extra        [MAX_STEPS];
+    int sweep;
+    int first_step;
+    int held;
+    int start_edge;
+    int row_end_edge;
+    int take_edge;
+    int period;
+    int expected;
+    reset_at_start();
+    trial = 0;
+    for (int round = 0; round < 2; round++) begin
+      start_case(round == 0 ? "workload" : "short");
+
+      // sweeps followed by a first step whose period can be measured
+      targets = 0;
+      for (int step = 1; step + 2 < case_steps; step++) begin
+        extra[step] = 0;
+        if (step_first[step]) begin
+          target_sweep[targets] = step_sweep_end[step - 1] / LE_BEATS - 1;
+          target_step[targets]  = step;
+          targets               = targets + 1;
+        end
+      end
+      extra[0] = 0;
+      le_limit = (targets > 0) ? target_sweep[0] * LE_BEATS + HELD_BEAT : UNLIMITED;
+
+      for (int target = 0; target < targets; target++) begin
+        sweep      = target_sweep[target];
+        first_step = target_step[target];
+        held       = sweep * LE_BEATS + HELD_BEAT;
+
+        // the step starts one edge before its successor's descriptor is taken
+        wait (desc_generation == case_generation && desc_index > first_step + 1);
+        @(negedge clk);
+        start_edge   = desc_accept_cycle[first_step + 1] - 1;
+        row_end_edge = start_edge + ROW_END_OFFSET;
+        take_edge    = row_end_edge - 2 + offsets[trial % 5];
+        expected     = take_edge + 2 - row_end_edge;
+        extra[first_step] = (expected > 0) ? expected : 0;
+
+        wait_until_cycle(take_edge - 1);
+        if (le_generation != case_generation || le_index != held || !le_tvalid) begin
+          abort($sformatf("stallend: beat %0d is not offered and waiting at edge %0d (le index %0d, le_tvalid %0d)",
+                          held, take_edge - 1, le_index, le_tvalid));
+        end
+        le_limit = (target + 1 < targets) ? target_sweep[target + 1] * LE_BEATS + HELD_BEAT : UNLIMITED;
+        wait (le_index > held);
+        @(negedge clk);
+        if (le_accept_cycle[held] != take_edge) begin
+          abort($sformatf("stallend: beat %0d taken at edge %0d, planned %0d", held, le_accept_cycle[held], take_edge));
+        end
+        $display("stallend: case %s step %0d starts at edge %0d, row end in S0 at %0d, beat %0d taken at %0d, %0d frozen edges expected",
+                 case_name, first_step, start_edge, row_end_edge, held, take_edge, extra[first_step]);
+        trial = trial + 1;
+      end
+      wait_case_done();
+
+      // a step's period is 960 cycles plus its frozen edges, and a first step
+      // also waits 10 cycles for the last accumulator write before it
+      for (int step = 1; step + 1 < case_steps; step++) begin
+        period   = desc_accept_cycle[step + 1] - desc_accept_cycle[step];
+        expected = (step_first[step] ? FIRST_STEP_CYCLES : STEP_CYCLES) + extra[step - 1];
+        if (period != expected) begin
+          fail($sformatf("stallend: case %s step %0d started %0d cycles after step %0d, expected %0d (%0d frozen edges)",
+                         case_name, step, period, step - 1, expected, extra[step - 1]));
+        end
+      end
+    end
+    if (trial < 5) begin
+      abort($sformatf("stallend: only %0d trials", trial));
+    end
+    check_idle_status("stallend");
+    apb_expect(ADDRESS_EVENT, EVENT_SWEEP_DONE, "stallend: EVENT");
+  endtask
+
+  // ==========================================================================
+  // Run 12: snapshot delivery edges
+  // ==========================================================================
+  // The first irq rise marks a delivery edge, and deliveries follow every
+  // third pclk edge. STATUS and STEP_COUNT are read back to back, and reads
+  // between the same two delivery edges must agree.
+  bit irq_watch      = 1'b0;
+  bit irq_sampled    = 1'b0;
+  int irq_rises      = 0;
+  int delivery_edge  = -1;
+
+  function automatic int delivery_period(input int edge_index);
+    return (edge_index - delivery_edge) / 3;
+  endfunction
+
+  always @(negedge pclk) begin : irq_rise_monitor
+    if (irq_watch && apb_armed && !apb_in_reset && irq && !irq_sampled) begin
+      if (delivery_edge < 0) begin
+        delivery_edge <= pclk_cycle;
+      end else if ((pclk_cycle - delivery_edge) % 3 != 0) begin
+        fail($sformatf("snapshot: irq rose at pclk edge %0d, not a delivery edge (%0d + 3n)", pclk_cycle, delivery_edge));
+      end
+      irq_rises <= irq_rises + 1;
+    end
+    irq_sampled <= irq;
+  end
+
+  task automatic run_snapshot();
+    logic [31:0] data;
+    logic        error;
+    logic [11:0] address;
+    int          sample_edge;
+    int          period;
+    int          period_now;
+    int          period_first_edge;
+    bit          period_has_count;
+    bit          period_has_status;
+    logic [31:0] period_count;
+    logic [31:0] period_status;
+    int          last_count_edge;
+    int          last_count_first;
+    logic [31:0] last_count;
+    int          covered;
+    int          samples;
+    reset_at_start();
+    apb_write(ADDRESS_IRQ_ENABLE, EVENT_DESC_RSVD | EVENT_SWEEP_DONE, 1'b0);
+    irq_watch = 1'b1;
+
+    // a reserved bit on the first descriptor gives the first irq rise
+    start_case("workload");
+    desc_flip[0] = 32'h0000_0040;
+    update_case();
+    wait (delivery_edge >= 0);
+    apb_write(ADDRESS_EVENT, EVENT_ALL, 1'b0);
+    $display("snapshot: first delivery edge at pclk edge %0d", delivery_edge);
+
+    period            = -1;
+    period_first_edge = -1;
+    period_has_count  = 1'b0;
+    period_has_status = 1'b0;
+    period_count      = '0;
+    period_status     = '0;
+    last_count_edge   = -1;
+    last_count_first  = -1;
+    last_count        = '0;
+    covered           = 0;
+    samples           = 0;
+    @(posedge pclk);
+    while (!case_done()) begin
+      if (irq_sampled) begin
+        apb_access_from_edge(ADDRESS_EVENT, 1'b1, EVENT_ALL, data, error);
+        continue;
+      end
+      address = (random_between(0, 3) == 0) ? ADDRESS_STATUS : ADDRESS_STEP_COUNT;
+      apb_access_from_edge(address, 1'b0, '0, data, error);
+      sample_edge = apb_sample_edge;
+      samples     = samples + 1;
+      if (error !== 1'b0) begin
+        fail($sformatf("snapshot: read of %h with pslverr", address));
+      end
+
+      // reads between the same two delivery edges come from one snapshot
+      period_now = delivery_period(sample_edge);
+      if (period_now != period) begin
+        period            = period_now;
+        period_first_edge = sample_edge;
+        period_has_count  = 1'b0;
+        period_has_status = 1'b0;
+      end
+      if (address == ADDRESS_STEP_COUNT) begin
+        if (period_has_count && data !== period_count) begin
+          fail($sformatf("snapshot: STEP_COUNT %0d at pclk edge %0d and %0d at %0d, with no delivery edge between",
+                         period_count, period_first_edge, data, sample_edge));
+        end
+        period_has_count = 1'b1;
+        period_count     = data;
+      end else begin
+        if (period_has_status && data !== period_status) begin
+          fail($sformatf("snapshot: STATUS %h at pclk edge %0d and %h at %0d, with no delivery edge between",
+                         period_status, period_first_edge, data, sample_edge));
+        end
+        period_has_status = 1'b1;
+        period_status     = data;
+      end
+      if (period_has_count && period_has_status) begin
+        if (period_count == 0 ? period_status[15:8] !== 8'h00
+                              : period_status[15:8] !== history_tag[(period_count - 1) % HISTORY_STEPS]) begin
+          fail($sformatf("snapshot: STATUS %h and STEP_COUNT %0d between the same delivery edges disagree",
+                         period_status, period_count));
+        end
+      end
+
+      // An increase first seen in the period after a read at its last edge,
+      // with an earlier read in that period, is one that an early STEP_COUNT
+      // would have shown against that earlier read.
+      if (address == ADDRESS_STEP_COUNT) begin
+        if (last_count_edge >= 0 && data < last_count) begin
+          fail($sformatf("snapshot: STEP_COUNT went back from %0d to %0d", last_count, data));
+        end
+        if (last_count_edge >= 0 && data > last_count && period == delivery_period(last_count_edge) + 1 &&
+            (last_count_edge - delivery_edge) % 3 == 2 && last_count_first < last_count_edge) begin
+          covered = covered + 1;
+        end
+        last_count_edge  = sample_edge;
+        last_count_first = period_first_edge;
+        last_count       = data;
+      end
+
+      // now and then an idle cycle, to move the reads against the deliveries
+      if (random_between(0, 4) == 0) begin
+        @(posedge pclk);
+      end
+      kick_watchdog();
+    end
+    irq_watch = 1'b0;
+    wait_case_done();
+    $display("snapshot: %0d reads, %0d irq rises on delivery edges, %0d STEP_COUNT increases seen across a covered delivery edge",
+             samples, irq_rises, covered);
+    if (irq_rises < 2) begin
+      fail($sformatf("snapshot: only %0d irq rises, so the delivery period was not checked", irq_rises));
+    end
+    if (covered < 3) begin
+      fail($sformatf("snapshot: only %0d increases seen across a covered delivery edge", covered));
+    end
+    check_idle_status("snapshot");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin : sequencer
@@ -1692,6 +1936,8 @@ module m2l_tb;
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_min":  run_reset_min();
+      "stallend":   run_stallend();
+      "snapshot":   run_snapshot();
       default:      abort({"unknown +test=", test_name});
     endcase
     $display("m2l_tb summary: %s, %0d clk cycles, %0d le beats checked, %0d APB accesses, %0d errors",

@@ -16,9 +16,8 @@ source [file join [file dirname [file normalize [info script]]] m2l_func.sdc]
 # scan_en is left free in the flow only, so that shift paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 
-# Paths from scan_en itself are bounded at the 10 ns shift period and have
-# no hold check. Each sign-off mode holds the port at a constant by case
-# analysis, so none of them times it, and at the 1.0 ns clock its 4,300 loads
-# would draw setup and hold repair that no mode needs.
+# Paths from scan_en are bounded for setup at the 10 ns shift period, where
+# the shift mode times them, rather than at the 1.0 ns clock. Their hold is
+# checked as the shift mode checks it, from a minimum input delay of 0 at the
+# mean clock arrival, so the tree to its 4,300 loads gets hold repair.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]

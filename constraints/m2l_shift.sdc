@@ -19,8 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# scan_en is held high, so every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, unlike in func. Its buffer tree to every scan
+# enable and clock-gate test enable is then timed from its 4.0 ns input budget
+# at the 10 ns shift clock, setup and hold, and both the D and SI paths of
+# every scan flop are timed. Held at 1, no mode would time that tree.
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

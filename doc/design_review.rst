@@ -11,7 +11,9 @@ fix that the specification (m2l Multipole-to-Local Translation Engine and m2l
 Interface Specification) now carries and the test or run that covers it.
 Findings R1 to R9 come from the first review of the plan. R10 to R12 come from
 a second reading of the plan and were checked against the design as built. R13
-was found by reading the status crossing as built.
+was found by reading the status crossing as built. R14 and R15 come from a
+reading of the sign-off set-up of the first full pass (flow runs 11 to 13).
+R16 and R17 were found by the two mutants that the bench let survive.
 
 2 Findings
 ==========
@@ -93,3 +95,24 @@ top-level testbench (``+test=NAME``) or a sign-off check.
      - medium
      - The snapshot registers have no reset and change only when the core answers a request. The first answer after rst_n comes at least 32 clk cycles after the reset began, well after any capture that began before it.
      - run reset_min (resets at each offset of a status transfer); sign-off crossings (qualified scheme)
+   * - R14
+     - The drop check fed VDD at 12 points in four columns and VSS at 9 points in three, so each VSS point carried a third more current. Flow run 13 failed the drop limit on VSS (3.13 %), and the split of the worst node's drop showed 17.5 of its 21.9 mV already on the M8 and M9 mesh, spread from the feed points.
+     - medium
+     - The specification carries a bump plan with 9 bumps a rail on a 50 um grid for each rail, the rails' columns 25 um apart, which the drop check uses as its sources and the integration notes hand on.
+     - sign-off ir (both rails), scripts/ir_split.tcl and scripts/ir_layers.py for the split by layer
+   * - R15
+     - scan_en was held by case analysis in both sign-off modes, so the net from the scan_en port to about 4,300 scan-enable and clock-gate test-enable pins was timed in neither. A buffer tree that missed the 10 ns shift period, or a hold miss on it, would not have been reported.
+     - medium
+     - scan_en is left free in the shift mode, held to its 4.0 ns input budget, so that its setup and hold are timed at 10 ns beside the scan and functional paths.
+     - sign-off timing, shift mode (scan_en paths)
+   * - R16
+     - A stall that ended one cycle late, holding every step one cycle longer, met the specification and passed every run, because the cycle in which a stall ends was not stated.
+     - low
+     - The m2l Interface Specification (section 2.5) states the step timing to the cycle: the edges that a stall freezes and when each step starts.
+     - run stallend (each step period checked against the frozen edges)
+   * - R17
+     - STATUS and STEP_COUNT could change at any pclk edge after a snapshot arrived, so a capture one edge off passed every run.
+     - low
+     - The m2l Interface Specification (section 3) states that a snapshot is delivered at every third pclk edge and that STATUS, STEP_COUNT, EVENT and irq change only at a delivery edge.
+     - run snapshot (reads between delivery edges agree)
+

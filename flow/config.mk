@@ -120,6 +120,6 @@ $(M2L_RESULTS)/3_1_place_gp_skip_io.odb:   $(M2L_FLOW)/scan_stitch.tcl
 $(M2L_RESULTS)/3_2_place_iop.odb:          $(M2L_FLOW)/pins.tcl
 $(M2L_RESULTS)/3_3_place_gp.odb:           $(M2L_FLOW)/hub.tcl $(M2L_FLOW)/report_timing.tcl
 $(M2L_RESULTS)/3_5_place_dp.odb:           $(M2L_FLOW)/report_timing.tcl
-$(M2L_RESULTS)/4_1_cts.odb:                $(M2L_FLOW)/cts_pre.tcl $(M2L_FLOW)/cts_post.tcl $(M2L_ROOT)/constraints/m2l_flow.sdc
+$(M2L_RESULTS)/4_1_cts.odb:                $(M2L_FLOW)/cts_pre.tcl $(M2L_FLOW)/cts_post.tcl $(M2L_FLOW)/cts_balance.tcl $(M2L_ROOT)/constraints/m2l_flow.sdc
 $(M2L_RESULTS)/5_1_grt.odb:                $(M2L_FLOW)/groute.tcl $(M2L_FLOW)/groute_post.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(M2L_FLOW)/final_pre.tcl

@@ -106,6 +106,12 @@ read_sdc $::env(M2L_FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gated branches at the mean arrival
+# ----------------------------------------------------------------------------
+source $::env(M2L_FLOW)/cts_balance.tcl
+::m2l_balance_gates
+
+# ----------------------------------------------------------------------------
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 repair_design_helper

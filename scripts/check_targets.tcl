@@ -309,22 +309,48 @@ foreach clock $clocks {
   judge ${clock}_insertion [expr {$latest <= $insertion_limit_ps}] \
     [format "%.1f ps latest, %.1f ps mean, limit %.0f ps" $latest $mean $insertion_limit_ps]
 
-  # Port registers against the mean, for information
+  # Arrivals by clock net, with M2L_TARGETS_GROUPS set
+  if {[info exists ::env(M2L_TARGETS_GROUPS)]} {
+    set groups {}
+    dict for {pin time} $latency {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      dict lappend groups $net $time
+    }
+    dict for {net times} $groups {
+      puts [format "     group %-50s %4d pins %6.1f %6.1f %6.1f" $net [llength $times] \
+              [tcl::mathfunc::min {*}$times] \
+              [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+
+  # Port registers against the mean
   set worst 0.0
   set worst_pin ""
   set count 0
+  set outside {}
   dict for {pin time} $latency {
     if {[dict exists $port_registers [file dirname $pin]]} {
       incr count
       set offset [expr {[dict get $latency $pin] - $mean}]
+      if {abs($offset) > $port_window_ps} {
+        lappend outside [list $pin [format %+.1f $offset]]
+      }
       if {abs($offset) >= abs($worst)} {
         set worst $offset
         set worst_pin $pin
       }
     }
   }
-  target INFO ${clock}_port_registers \
-    [format "%d registers, worst %+.1f ps from the mean at %s, window %.0f ps" $count $worst $worst_pin $port_window_ps]
+  if {$count == 0} {
+    target FAIL ${clock}_port_registers "no register on a port path"
+    continue
+  }
+  judge ${clock}_port_registers [expr {[llength $outside] == 0}] \
+    [format "%d registers, worst %+.1f ps from the mean at %s, %d outside the %.0f ps window" \
+       $count $worst $worst_pin [llength $outside] $port_window_ps]
+  foreach item [lrange [lsort -real -decreasing -index 1 $outside] 0 19] {
+    puts "     outside: [join $item { }]"
+  }
 }
 
 puts "TARGETS [expr {$failures ? "FAIL" : "PASS"}]: $failures failures"

@@ -37,7 +37,22 @@ fourstate:
 include flow/flow.mk
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+-include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout: the flow to GDS with the ECO stage, the sign-off
+# command with its figures recorded, the scan flush, the four-state check on
+# the final netlist, the target and floorplan checks, and the hand-off views.
+# It takes about two hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh

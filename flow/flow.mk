@@ -17,7 +17,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place place-image floorplan-check flow-ci cts global-route route final route-image flow-clean
+.PHONY: synth floorplan place place-image floorplan-check flow-ci cts global-route route eco final route-image flow-clean
 
 # Netlist, and cells by module in build/flow/reports/synth_cells.txt
 synth:
@@ -59,8 +59,20 @@ global-route: cts
 route: global-route
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' route
 
+# Timing repair on the routed block, with incremental routing. Its database
+# takes the place of the router's, so that fill, the final report and the GDS
+# follow from it. The input is the router's own database, so a second run
+# repairs the same block again rather than the repaired one.
+eco: route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl constraints/m2l_flow.sdc
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
 # Fill, final report and GDS
-final: route
+final: eco
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' finish
 
 # Picture of the routed block, build/flow/m2l_routed.png

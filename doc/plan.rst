@@ -316,7 +316,11 @@ asserted, so registers behind a closed gate are reset too. The minimum lengths
 are given in the Interface Specification, section Resets.
 
 The modes are ``func`` and ``shift``. In func ``scan_en`` is held at 0 by case
-analysis. In shift both clocks run at 100 MHz and ``scan_en`` is held at 1.
+analysis. In shift both clocks run at 100 MHz and ``scan_en`` is left free, so
+that its own tree is timed from its 4.0 ns input budget, setup and hold, and
+both the functional and the scan inputs of every flop are timed at 10 ns
+(m2l Design Review, finding R15). The flow times the hold of ``scan_en`` in the
+same way, and the port drives buffers only.
 Every flop is a scan flop. Scan has 16 chains in the clk domain and one in the
 pclk domain, and no chain mixes clocks or ends on a synchronizer's first stage.
 The scan ports stand in the RTL with the outputs tied low until the flow

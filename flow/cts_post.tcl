@@ -115,6 +115,32 @@ source $::env(M2L_FLOW)/cts_balance.tcl
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 repair_design_helper
+
+# ----------------------------------------------------------------------------
+# scan_en loads on the port
+# ----------------------------------------------------------------------------
+# repair_design leaves the scan-enable pins nearest the port on the port net
+# itself, so the port drives logic and those pins see the input with no
+# delay. They are moved behind a buffer of their own, placed among them.
+set scan_en_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} continue
+  lappend scan_en_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+if {[llength $scan_en_loads]} {
+  set count [llength $scan_en_loads]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -load_pins $scan_en_loads \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name scan_en_local -net_name scan_en_local
+  puts "CTS scan_en: $count loads on the port moved behind a buffer"
+}
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -48,7 +48,10 @@ The figures below come from sign-off runs on the frozen RTL made on
 2026-12-23: coverage from build/mut-helper/gates1 and mutants from
 build/mut-helper/mutants1. The bench runs of build/mut-helper/bench1 and the
 gate-level runs of build/mut-helper/gates1 pass, the latter on the synthesized
-netlist and the flow run 13 netlist from every start.
+netlist and the flow run 13 netlist from every start. The sign-off run of
+flow run 16 (make signoff at commit 915c9ed) gave the same coverage and
+mutant figures, and its gate simulation passed 24 of 24 on the synthesized and
+the final netlists of that run.
 
 ===========================  ====================  ===============
 Measure                      Result                Bar

@@ -261,3 +261,9 @@ sign-off configuration now name both modes. It then passes, 8 of 8.
 * worst_paths.tcl was seen to fail on a missing parasitics file and on a pin
   pattern that matches nothing. It checks no target, so it has no test in
   tests/.
+
+Flow run 16 carried the scan_en fixes: its sign-off passes hold in shift
+(+39.9 ps at SS, +9.1 ps at FF), with the worst hold from scan_en at +91.0 ps
+at SS and +33.4 ps at FF, and the port drives buffers only (Run 16: make
+signoff from a clean checkout). Its lane 2 read-modify-write path has
++57.0 ps.

@@ -139,3 +139,31 @@ something has a record of its own in this folder.
      - 0
      - 0
      - 11,291
+   * - 14
+     - 2026-12-23
+     - detailed route, stopped: the flow constraints changed under it (scan_en hold), superseded by run 16
+     - +36.4 (tree)
+     - 0.0
+     - +19.3 (tree)
+     - \-
+     - \-
+     - \-
+   * - 15
+     - 2026-12-23
+     - global route of make signoff at 7fc39e4, stopped: scan_en loads on the port and shift crossings found, superseded by run 16
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 16
+     - 2026-12-23
+     - GDS from make signoff at 915c9ed (ECO not needed), SIGNOFF PASS
+     - +45.1
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 11,285
+

@@ -10,65 +10,77 @@ OpenROAD-flow-scripts with the project's own hook scripts.
 
 ![Routed m2l block](doc/images/m2l_routed.png)
 
-The picture is the routed block of flow run 13: operator SRAMs at the west
+The picture is the routed block of flow run 16: operator SRAMs at the west
 edge, the four lanes' bank pairs around the hub, and the keep-out in the
 northeast corner.
 
-**The block is not signed off.** The last whole sign-off run, on flow run 13,
-gave SIGNOFF FAIL on one target: static drop on VSS of 3.13 % against 3 %,
-which stands in signoff/pending. The figures below come from that run, made on
-the database built by flow run 13 from the files of commit bedd66b; they are
-recorded in runs/signoff.csv.
+**Release 1.0 is signed off.** One `make signoff` in a clean checkout of
+commit 915c9ed (flow run 16) rebuilt the block to GDS, gave SIGNOFF PASS from
+the `signoff` command, and passed the scan flush, the four-state check, the
+target and floorplan checks and the hand-off port check. The figures below
+come from that run and are recorded in runs/signoff.csv. The commits after
+915c9ed change only documents, run records, runs/signoff.csv and the emptied
+signoff/pending (the release commit is named in the section Release).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, run `test=workload` |
-| Setup at SS, 5 % OCV, func and shift | no negative slack | +25.0 ps (func, SS) | sign-off slack, flow run 13 |
-| Hold at SS and FF, func and shift | no negative slack | +9.6 ps (FF), +32.2 ps (SS) | sign-off slack, flow run 13 |
-| Static IR drop, each rail | at most 3 % | VDD 2.86 %, **VSS 3.13 % (open)** | sign-off ir, 50 um feed points, flow run 13 |
-| SLVT share | at most 28 % of cells | 0.3 % | scripts/check_targets.tcl, flow run 13 |
-| Utilization at the floorplan | 54 % | 54.0 % (59.3 % routed) | floorplan check and sign-off placement |
-| Outline | 1.4:1 | 165.888 x 118.530 um, 19,663 um2 | sign-off placement |
-| Clock skew and insertion, clk | | 70.5 ps spread, 296 ps latest | scripts/check_targets.tcl, flow run 13 |
-| Port registers against the mean arrival | 30 ps (5 % at sign-off) | **32.4 ps (open)** | sign-off clocks (pass), check_targets |
-| DRC | no class beyond a stock block's | pass | sign-off drc, flow run 13 |
-| LVS, routing | clean | pass, 0 router markers | sign-off, flow run 13 |
-| Bench, coverage, mutants | pass | 10 runs; lines 99.9 %, branches 99.6 %; mutants 29/30 and 19/20 | sign-off, flow run 13 |
-| Equivalence, RTL comparison, crossings | pass | pass (crossings in func mode) | sign-off, flow run 13 |
-| Gate simulation | pass | 20 of 20 (synthesis and final netlists) | sign-off, flow run 13 |
-| Scan | 16 chains on clk, 1 on pclk | 17 chains flushed, 4,251 flops | scripts/scan_flush.sh, flow run 13 |
-| Four-state reset check | no unknown control output | pass on RTL and final netlist | tests/fourstate/run.sh, flow run 13 |
-| Cells | about 50,000 placed | 47,438 placed, 40,439 synthesized | sign-off placement and size |
+| Setup at SS, 5 % OCV, func and shift | no negative slack | +45.1 ps (func), +620.1 ps (shift) | sign-off slack, flow run 16 |
+| Hold at SS and FF, func and shift | no negative slack | +9.1 ps (FF), +39.9 ps (SS) | sign-off slack, flow run 16 |
+| Static IR drop, each rail | at most 3 % | VDD 2.74 %, VSS 2.79 % | sign-off ir, bump plan of the specification, flow run 16 |
+| SLVT share | at most 28 % of cells | 0.3 % | scripts/check_targets.tcl, flow run 16 |
+| Stall formed from registered conditions | freezes every lane register and clock gate in the next cycle | as specified (plan, section 6.1); results bit-exact and step timing cycle-exact under stalls | bench runs stalls, random, stallend |
+| Exceptions on stall and broadcast paths | none | none: the exceptions cover only the reset inputs and the status crossing | constraints, sign-off exceptions, flow run 16 |
+| Utilization at the floorplan | 54 % | 54.0 % (59.2 % routed) | floorplan check and sign-off placement |
+| Outline | 1.4:1, fixed at RTL freeze | 165.888 x 118.530 um, 19,663 um2 | sign-off goals |
+| Port registers against the mean arrival | 30 ps | +22.1 ps (clk) | sign-off clocks, check_targets, flow run 16 |
+| Clock spread and insertion, clk | | 49.9 ps, 294.8 ps latest | scripts/check_targets.tcl, flow run 16 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, flow run 16 |
+| Bench, coverage, mutants | pass | 12 runs; lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20 | sign-off, flow run 16 |
+| Equivalence, RTL comparison, crossings | pass | pass (crossings in func and shift) | sign-off, flow run 16 |
+| Gate simulation | pass | 24 of 24 (synthesis and final netlists) | sign-off, flow run 16 |
+| Scan | 16 chains on clk, 1 on pclk | 17 chains flushed | scripts/scan_flush.sh, flow run 16 |
+| Four-state reset check | no unknown control output | pass on RTL and final netlist | tests/fourstate/run.sh, flow run 16 |
+| Cells | about 50,000 placed | 47,330 placed, 40,439 synthesized | sign-off placement and size |
 | Power, sustained workload | | 111.3 mW (macros 89.9 mW, estimate) | sign-off power |
 
 Figures that touch the SRAMs rest on the abstract fakeram and fakeregfile
-views, which have typical timing only, so they are estimates.
+views, which have typical timing only, and on the macro power of the
+specification, so they are estimates. The sign-off drc check ran its deck on
+41 of the die's 204 windows, as it draws them.
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the design review table with
 its tests, the bit-exact reference model and vectors, the whole RTL at full
-size, the self-checking testbench, coverage and mutants in CI, the four-state
-reset check, constraints for func and shift, the floorplan, power grid, scan
-stitching, clock tree, routing and GDS from committed make targets, and a
-whole sign-off run on the routed block.
+size, the self-checking testbench with coverage and mutants in CI, the
+four-state reset check, constraints for func and shift with scan_en timed in
+shift, the floorplan, power grid and bump plan, scan stitching, the clock tree
+with its gated branches balanced to the mean, routing, the ECO stage, GDS and
+the hand-off views from committed make targets, and SIGNOFF PASS from one
+`make signoff` in a clean checkout.
 
 Open:
 
-* Static drop on VSS is 3.13 % against the 3 % limit on flow run 13, at a
-  macro clock buffer in the short rows between the east bank column and the
-  hub slot (VDD there 2.86 %). Run 12 missed on VDD (3.03 %) at a bank, which
-  the wider top mesh of run 13 cleared; the rest is local to those rows
-  (signoff/pending, Run 13: Wider top mesh and macro straps).
-* One mutant survivor in all modules and one in control logic (see
-  the m2l Verification Record, section 2).
-* Sign-off searches crossings in func mode only. Shift is covered by the scan
-  flush simulation.
-* The clk registers on port paths lie up to 32.4 ps from the mean arrival on
-  flow run 13. Sign-off's clocks check passes them (its ASAP7 window is 5 % of
-  the period), while the plan asks for 30 ps (signoff/pending).
+* The ECO stage's repair path (repair, then a full reroute) has been seen to
+  repair and start routing on the run 13 database, but not to finish a route.
+  Flow run 16 did not need it (Run 16: make signoff from a clean checkout).
+* Sign-off's drc check samples the die (41 of 204 windows).
+* The hand-off views were checked for port agreement and read back into
+  OpenROAD, but have not been used in a chip-level run.
+
+## Release
+
+Release 1.0 is the commit that carries this README and tag `m2l-1.0`. Its
+design files equal those of commit 915c9ed, from which flow run 16 was
+built. `signoff run signoff/m2l.toml --release` was run on that build with
+the release commit checked out; its verdict is in Run 16: make signoff from a
+clean checkout.
+
+The hand-off views are built by `make handoff` into build/handoff/ and are
+described in the m2l Integration Notes (doc/integration.rst).
 
 ## Use
 
@@ -79,12 +91,14 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault test |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
+| `make signoff` | from a clean checkout: the flow to GDS with the ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test (about 100 minutes) |
 | `make model` | regenerates the vectors in tests/cases/ and runs the model's tests |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow to each stage, under build/flow/ |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow to each stage, under build/flow/ |
+| `make handoff` | GDS, LEF, netlists, SPEF, SDC and SS and FF timing models in build/handoff/, with the port check |
 | `make floorplan-check` | floorplan and scan rules on the placed block |
 | `bash scripts/scan_flush.sh` | scan shift simulation through every chain of the final netlist |
-| `openroad -no_init -exit scripts/check_targets.tcl` | SLVT share, utilization, skew and insertion delay |
+| `openroad -no_init -exit scripts/check_targets.tcl` | SLVT share, utilization, skew, insertion and the port-register window |
 
 The test command is `make ci`.

@@ -178,6 +178,11 @@ load is 5 buffers from the port.
 * The ECO stage's repair path has not been seen to finish a full route (see
   section 1). On this run it was not needed.
 * The drc deck ran on a sample of 41 of 204 windows, as sign-off draws them.
+* The drop is judged at the typical corner (TT power, 0.70 V), as the sign-off
+  check does by default. Against the 0.63 V of the SS corner the same 19.5 mV
+  would read 3.1 %, and the supply current at SS is about the same as at
+  TT, so the drop at the SS corner is not shown to meet 3 %. No drop run at
+  SS was made.
 * Power, drop and every path through a macro rest on the abstract SRAM views
   and the macro power of the specification, so they are estimates.
 * The hand-off views were checked for port agreement only. They have not

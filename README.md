@@ -68,6 +68,12 @@ Open:
   repair and start routing on the run 13 database, but not to finish a route.
   Flow run 16 did not need it (Run 16: make signoff from a clean checkout).
 * Sign-off's drc check samples the die (41 of 204 windows).
+* The drop check works at the typical corner, as the sign-off command does by
+  default: TT power on the workload against the 0.70 V supply. The same
+  19.5 mV taken against the 0.63 V of the SS corner would read 3.1 %. The
+  supply current at SS is about the same as at TT, so the drop at the SS
+  corner is not shown to meet 3 %. No drop run at SS has been made, because
+  the sign-off command judges the typical corner.
 * The hand-off views were checked for port agreement and read back into
   OpenROAD, but have not been used in a chip-level run.
 

@@ -25,6 +25,16 @@ changed under them (see the run table).
    SIGNOFF PASS m2l: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    8 passed, 0 failed
 
+The release bars were then run on the same build, with commit 9afcd9e
+checked out (the run's figures, records and documents added, signoff/pending
+empty, design files unchanged). That commit is tagged m2l-1.0.
+
+::
+
+   signoff run signoff/m2l.toml --release --out build/signoff/release -j 12
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS m2l: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 1 Changes since run 13
 ======================
 

@@ -79,11 +79,16 @@ Open:
 
 ## Release
 
-Release 1.0 is the commit that carries this README and tag `m2l-1.0`. Its
-design files equal those of commit 915c9ed, from which flow run 16 was
-built. `signoff run signoff/m2l.toml --release` was run on that build with
-the release commit checked out; its verdict is in Run 16: make signoff from a
-clean checkout.
+Release 1.0 is tag `m2l-1.0`, commit 9afcd9e. Its design files equal those
+of commit 915c9ed, from which flow run 16 was built; the commits between add
+only the run's figures, records and documents and empty signoff/pending.
+`signoff run signoff/m2l.toml --release` on the build of flow run 16, with
+9afcd9e checked out, gave:
+
+```
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
 
 The hand-off views are built by `make handoff` into build/handoff/ and are
 described in the m2l Integration Notes (doc/integration.rst).

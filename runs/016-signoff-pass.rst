@@ -25,6 +25,10 @@ changed under them (see the run table).
    SIGNOFF PASS m2l: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    8 passed, 0 failed
 
+A second make signoff in a clean checkout of 9afcd9e (flow run 17) gave the
+same verdict, 8 of 8 steps passed, a final netlist byte-identical to that of
+run 16, and a runs/signoff.csv equal to the committed one.
+
 The release bars were then run on the same build, with commit 9afcd9e
 checked out (the run's figures, records and documents added, signoff/pending
 empty, design files unchanged). That commit is tagged m2l-1.0.
@@ -66,7 +70,11 @@ Four changes went into the run, each from a report of runs 11 to 13.
   removes every signal wire after a repair and routes the block again. That
   version ran through repair (402 cells new or resized) and into routing,
   and was stopped in the router's first pass to free the machine for this
-  run. A full ECO route has therefore not been seen to finish.
+  run. A second forced repair on the database of run 16 resized or added 465
+  cells and routed with 4 threads beside run 17. It passed the router's
+  first two passes (10,785 violations after the second) and was still in
+  the third when the session ended, so a full ECO route has not been seen to
+  finish.
 
 2 Figures
 =========

@@ -166,4 +166,13 @@ something has a record of its own in this folder.
      - 0
      - 0
      - 11,285
+   * - 17
+     - 2026-12-23
+     - GDS from make signoff at 9afcd9e (release 1.0), SIGNOFF PASS, identical to run 16
+     - +45.1
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 11,285
 

@@ -65,8 +65,9 @@ the hand-off views from committed make targets, and SIGNOFF PASS from one
 Open:
 
 * The ECO stage's repair path (repair, then a full reroute) has been seen to
-  repair and start routing on the run 13 database, but not to finish a route.
-  Flow run 16 did not need it (Run 16: make signoff from a clean checkout).
+  repair and route through two of the router's passes on the run 16 database with
+  a forced repair (465 cells new or resized), but not to finish a route. Flow
+  runs 16 and 17 did not need it (Run 16: make signoff from a clean checkout).
 * Sign-off's drc check samples the die (41 of 204 windows).
 * The drop check works at the typical corner, as the sign-off command does by
   default: TT power on the workload against the 0.70 V supply. The same
@@ -89,6 +90,10 @@ only the run's figures, records and documents and empty signoff/pending.
 PASS  record       17 of 17 items passed, 0 s
 SIGNOFF PASS m2l: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
+
+A second `make signoff` in a clean checkout of the release commit 9afcd9e
+(flow run 17) gave the same verdict, 8 of 8 steps passed, a final netlist
+byte-identical to run 16's and a runs/signoff.csv equal to the committed one.
 
 The hand-off views are built by `make handoff` into build/handoff/ and are
 described in the m2l Integration Notes (doc/integration.rst).

@@ -44,14 +44,11 @@ when a control output is X or Z after reset.
 2 Coverage and Mutants
 ======================
 
-The figures below come from sign-off runs on the frozen RTL made on
-2026-12-23: coverage from build/mut-helper/gates1 and mutants from
-build/mut-helper/mutants1. The bench runs of build/mut-helper/bench1 and the
-gate-level runs of build/mut-helper/gates1 pass, the latter on the synthesized
-netlist and the flow run 13 netlist from every start. The sign-off run of
-flow run 16 (make signoff at commit 915c9ed) gave the same coverage and
-mutant figures, and its gate simulation passed 24 of 24 on the synthesized and
-the final netlists of that run.
+The figures below come from the sign-off run of flow run 16 (make signoff at
+commit 915c9ed, build/signoff/m2l), on the frozen RTL. Its bench runs pass, and
+its gate simulation passed 24 of 24 on the synthesized and the final netlists
+of that run from every start. Flow run 17 at the release commit gave the same
+figures.
 
 ===========================  ====================  ===============
 Measure                      Result                Bar

@@ -13,7 +13,8 @@ Findings R1 to R9 come from the first review of the plan. R10 to R12 come from
 a second reading of the plan and were checked against the design as built. R13
 was found by reading the status crossing as built. R14 and R15 come from a
 reading of the sign-off set-up of the first full pass (flow runs 11 to 13).
-R16 and R17 were found by the two mutants that the bench let survive.
+R16 and R17 were found by the two mutants that the bench let survive. E1 to
+E15 come from two reviews of the release 1.1 change (section 3).
 
 2 Findings
 ==========
@@ -116,3 +117,99 @@ top-level testbench (``+test=NAME``) or a sign-off check.
      - The m2l Interface Specification (section 3) states that a snapshot is delivered at every third pclk edge and that STATUS, STEP_COUNT, EVENT and irq change only at a delivery edge.
      - run snapshot (reads between delivery edges agree)
 
+
+3 Release 1.1 Change
+====================
+
+The step-count match of release 1.1 (m2l Interface Specification, section
+3.1) and its ECO plan (m2l Release 1.1 ECO Plan) were read by two reviewers who
+had no part in them. The first read the requirements, the work order, the
+interface specification (sections 3 to 5) and the register RTL, and gave E1 to
+E5. The second read only the requirements, the interface specification and the
+ECO plan, and gave E6 to E15. The specification and the plan were fixed
+before the patch was written. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - prdata[31:0] and pslverr have no register. With only register cones copied, a read of 0x018 still returns pslverr 1 and data 0, and equiv fails on 33 outputs.
+     - high
+     - The cones of every register and output port whose function changed are copied, found endpoint by endpoint.
+     - sign-off equiv and rtl of m2l_eco1 against the resynthesized RTL; run apb with its step-match checks on the ECO netlist (sign-off gatesim)
+   * - E2
+     - A forced repair on the run 13 database that cleared 8 nets began the router's first pass with 440,934 violations, and a full reroute of run 16 had not finished.
+     - high
+     - The cause was found (run 19): an extraction in the same session rewrote every net's wires and dropped the router's patches. The round extracts in sessions of its own, clears only nets whose pins changed or moved and those that DRT-1231 names, and routes incrementally.
+     - run 19; the forced repair of run 20 and the ECO of run 21, each starting from a small count and ending at 0 violations
+   * - E3
+     - nets_rerouted and cells_added count neighbours that the router moves and hold buffers on the 32 new pwdata paths, so bounds from synthesis alone fail a correct ECO.
+     - medium
+     - The goals are set from the figures of a trial round, with the margin stated in the ECO record.
+     - sign-off goals and frozen of m2l_eco1
+   * - E4
+     - Reworking flow/eco.tcl would rebuild 1.0 through a changed script.
+     - medium
+     - flow/eco.tcl stays as released, and the incremental round is eco/round.tcl.
+     - the 1.0 final netlist of the 1.1 make signoff, byte-identical to run 16's
+   * - E5
+     - presetn released before rst_n, target 0, held count X: the first delivery carries 0 and sets STEP_MATCH in most power-ups and X in four-state simulation.
+     - high
+     - STEP_MATCH needs a held count that a delivery loaded after presetn ended (count_loaded).
+     - four-state check of 1.1 with each reset released first and every IRQ_ENABLE bit set; step-match checks of run apb (first delivery after presetn)
+   * - E6
+     - Random patterns reach a read of 0x018 in about 6 % of 4,096-pattern rounds, so prdata[31:6] and pslverr would be judged unchanged and keep their 1.0 cones.
+     - high
+     - Every endpoint that the patterns find equal and whose cone differs in structure is proved equal by SAT, and an undecided proof counts as changed. The plan's list of changed endpoints must come out changed.
+     - eco/endpoints.py with its expected list; sign-off equiv of m2l_eco1
+   * - E7
+     - If synthesis gated the new flops, copying D cones would drop their write enable, or hang them behind another gate.
+     - high
+     - The frozen synthesis infers no clock gates, so the new flops have data enables on free-running pclk leaves. The edit stops if a new flop's clock traces through a clock gate.
+     - sign-off equiv of m2l_eco1; run apb on the ECO netlist (sign-off gatesim)
+   * - E8
+     - Setup reads 20 to 45 ps worse on global-route parasitics, so a repair of the whole block would rework 1.0 cells far from the APB unit and break frozen placement.
+     - high
+     - Every 1.0 cell and net is held with dont_touch through the repair.
+     - sign-off frozen (placement) of m2l_eco1; cells resized and moved in the ECO record
+   * - E9
+     - pwdata[31:5] are unread in 1.0 and have no input buffer.
+     - medium
+     - Each gets an input buffer beside its pin, and m2l_eco1 drops the unread-input allowance.
+     - sign-off structure and timing of m2l_eco1
+   * - E10
+     - 32 new flops on one pclk leaf would double its load and its insertion delay.
+     - medium
+     - At most 5 new flops join each of the 8 pclk leaves.
+     - sign-off clocks, slew and hold of m2l_eco1; leaf list in the ECO record
+   * - E11
+     - A core reset just after the count reached the target replaces it by 0 before it is delivered, so the target is never matched, against "no value is skipped".
+     - medium
+     - The specification states that a core reset can drop an undelivered count.
+     - m2l Interface Specification, section 3.1; step-match checks of run apb (core reset cases)
+   * - E12
+     - "The count already past the target" did not say which count; with the held count 9 and the core at 10, a target of 10 is matched at the next delivery.
+     - low
+     - The specification names the held count, as last delivered.
+     - step-match checks of run apb (target above the held count, written one edge before the delivery that brings it)
+   * - E13
+     - The presetn row let events up to 20 ns before the release be reported, while STEP_MATCH is never set at the first delivery after it.
+     - low
+     - STEP_MATCH is excluded from that clause, and STEP_TARGET's reset value moved out of the snapshot paragraph.
+     - step-match checks of run apb (first delivery after presetn)
+   * - E14
+     - The plan's timing table left out paddr, psel, penable and pwrite to prdata and pslverr (0.97 ns port to port), the crossing into irq_register and pwdata[5].
+     - low
+     - The table lists them with their budgets.
+     - sign-off slack of m2l_eco1, func mode
+   * - E15
+     - New cells, repair buffers and filler cells keep their supply pins unconnected without global_connect.
+     - low
+     - The round runs global_connect after the edit, after the repair and after the filler cells.
+     - sign-off grid and lvs of m2l_eco1

@@ -172,15 +172,22 @@ Address  Name         Access  Contents
                               completed step
 0x00C    STEP_COUNT   RO      steps completed since the core reset, wrapping at 2^32
 0x010    EVENT        RW1C    bit 0 OP_LAST, bit 1 MP_LAST, bit 2 DESC_RSVD,
-                              bit 3 DESC_SEQ, bit 4 SWEEP_DONE
-0x014    IRQ_ENABLE   RW      bits 4:0, one for each EVENT bit
+                              bit 3 DESC_SEQ, bit 4 SWEEP_DONE, bit 5 STEP_MATCH
+0x014    IRQ_ENABLE   RW      bits 5:0, one for each EVENT bit
+0x018    STEP_TARGET  RW      bits 31:0, the STEP_COUNT at which STEP_MATCH is set
 =======  ===========  ======  ==========================================================
+
+STEP_TARGET and EVENT.STEP_MATCH are added in release 1.1. In release 1.0,
+0x018 is unlisted, EVENT and IRQ_ENABLE hold bits 4:0, and bit 5 of both
+reads 0 and ignores writes. STEP_TARGET is 0 after presetn.
 
 BUSY is high while a descriptor is held, a step is in progress, the pipeline
 holds an entry or a sweep is being emitted. STATUS and STEP_COUNT have no
-reset value of their own in the pclk domain. They are loaded by every snapshot,
-and the first snapshot arrives within 60 ns after both resets have ended. STATUS, STEP_COUNT and the EVENT bits come from the core through
-the status handshake and lag the core by at most 60 ns.
+reset value of their own in the pclk domain. They are loaded by every
+snapshot, and the first snapshot arrives within 60 ns after both resets have
+ended. STATUS, STEP_COUNT and EVENT bits 4:0 come from the core through the
+status handshake and lag the core by at most 60 ns. EVENT.STEP_MATCH is formed
+in the pclk domain at a delivery edge (section 3.1).
 
 Outside both resets, a snapshot is delivered at every third rising pclk edge
 (clk at 1.0 GHz, pclk at 200 MHz). A reset of either domain can shift these
@@ -195,6 +202,65 @@ pclk cycle, the bit stays set. ``irq`` is a register that is high while any EVEN
 bit are both set. It changes at the same pclk edge as EVENT or IRQ_ENABLE.
 All 12 address bits are decoded, so an unaligned address is unlisted. Bits
 not named in the table read 0 and ignore writes.
+
+3.1 Step-count match
+--------------------
+
+STEP_MATCH lets a host wait for a step count without polling. It is set at a
+delivery edge D when all of the following hold, where N is the STEP_COUNT that
+D delivers, H the STEP_COUNT held before D, and T the STEP_TARGET held before
+D:
+
+* N equals T,
+* N differs from H, and
+* H was loaded at a delivery edge after the synchronized presetn ended.
+
+The first delivery edge after presetn ends therefore never sets STEP_MATCH,
+and neither does the first after power-up, where H has no defined value. The
+bit is set once each time the delivered count reaches the target, so a count
+that stays at the target sets it only at the delivery that brings it there.
+Outside a core reset, STEP_COUNT changes at most once in 960 clk cycles and a
+snapshot is delivered every 15 clk cycles, so no count value is skipped
+between two deliveries. A core reset can replace a count that has not yet been
+delivered by 0, and that count is then never delivered or matched. Each
+delivery edge compares the complete 32-bit values, with no ordering, so a
+target below the count is not a match. "Held count" below always means the
+STEP_COUNT as last delivered, which can lag the core's count by up to 60 ns.
+
+Where a request meets the comparison, the outcome is fixed as listed in the
+following table.
+
+=================================  ==============================================
+Case                               Outcome
+=================================  ==============================================
+STEP_TARGET written in the cycle   The edge compares the old target. The new
+of a delivery edge                 target is compared from the next delivery edge.
+                                   If the count reaches the new target at that
+                                   same edge, STEP_MATCH is not set until the
+                                   count next reaches it.
+STEP_TARGET written equal to the   Not set by the write or by the deliveries that
+held count, or below it            keep that count. Set when a delivery next
+                                   brings the target, after a core reset or a
+                                   wrap. A target above the held count is set by
+                                   the delivery that brings it, even if the core
+                                   had reached it before the write.
+Core reset (rst_n)                 The first delivery after the core reset ends
+                                   carries 0. With a target of 0, that delivery
+                                   sets STEP_MATCH unless the held count was
+                                   already 0. A count reached shortly before the
+                                   reset may never be delivered (see above).
+First delivery after presetn       Never sets STEP_MATCH. A count that reaches
+                                   the target at that delivery, or while presetn
+                                   is asserted, is not reported until it next
+                                   reaches the target.
+First delivery after power-up      As after presetn. The held count has no reset
+                                   value, and irq and the EVENT read are known
+                                   from the end of presetn.
+Wrap of STEP_COUNT at 2^32         The count goes from 2^32 - 1 to 0. A target of
+                                   0 is then reached again and STEP_MATCH is set.
+A set and a write of 1 to          The bit stays set, as for every EVENT bit.
+STEP_MATCH in one pclk cycle
+=================================  ==============================================
 
 4 Shared Resources
 ==================
@@ -219,7 +285,9 @@ Operator buffer             The fill writes only a free buffer and the step read
 APB access against core     A core event and a write of 1 to the same EVENT bit in
 status                      the same pclk cycle leave the bit set. STATUS and
                             STEP_COUNT are captured together, so a read sees one
-                            snapshot.
+                            snapshot. A write of STEP_TARGET at a delivery
+                            edge takes effect after that edge's comparison
+                            (section 3.1).
 ==========================  ========================================================
 
 5 Resets
@@ -239,10 +307,12 @@ rst_n     32 clk cycles   Clears the core: operator buffers free, descriptor
                           APB registers keep their values, and STATUS and
                           STEP_COUNT show the cleared core after the next
                           snapshot.
-presetn   8 pclk cycles   Clears EVENT, IRQ_ENABLE and ``irq``. The core runs
-                          on, and core events while presetn is asserted are
-                          lost. Events up to 20 ns before the release may
-                          still be reported.
+presetn   8 pclk cycles   Clears EVENT, IRQ_ENABLE, STEP_TARGET and ``irq``.
+                          The core runs on, and core events while presetn is
+                          asserted are lost. Core events up to 20 ns before
+                          the release may still be reported. STEP_MATCH is
+                          never set by the first delivery after the release
+                          (section 3.1).
 ========  ==============  ====================================================
 
 Each reset input passes two synchronizer stages. The synchronized reset is

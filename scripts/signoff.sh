@@ -46,7 +46,29 @@ step floorplan env M2L_CHECK_ODB="$results/6_final.odb" openroad -no_init -threa
 step handoff   make handoff
 step handoff_bad make handoff-fault
 
+# Release 1.1: the ECO on the 1.0 database, its sign-off and the same checks
+eco=build/flow/results/asap7/m2l/eco1
+step eco1 make eco1
+if [ -f "$eco/6_final.odb" ] && [ -f "$eco/6_final.v" ]; then
+  mkdir -p build/eco1
+  cp "$eco/6_final.v" build/eco1/m2l_eco1.v
+  step eco1_signoff   signoff run signoff/m2l_eco1.toml --record --out build/signoff/m2l_eco1 -j "$threads"
+  step eco1_scan      bash scripts/scan_flush.sh build/eco1/m2l_eco1.v
+  step eco1_fourstate bash build/eco1/src/tests/fourstate/run.sh "$(pwd)/build/eco1/m2l_eco1.v"
+  step eco1_unit      sh build/eco1/src/tests/unit/apb/run.sh
+  step eco1_targets   env M2L_TARGETS_ODB="$eco/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_targets.tcl
+  step eco1_floorplan env M2L_CHECK_ODB="$eco/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+  step eco1_handoff   make handoff HANDOFF_RESULTS="$eco" HANDOFF_OUT=build/handoff-1.1
+  step eco1_views     bash scripts/compare_views.sh build/handoff build/handoff-1.1
+  step eco1_views_bad bash tests/views_fault.sh build/handoff
+else
+  echo "   no ECO database: its checks are not run"
+  failed=$((failed + 1))
+  names+=("eco1_checks")
+fi
+
 grep -h '^SIGNOFF' build/make_signoff/signoff.log | tail -1
+grep -h '^SIGNOFF' build/make_signoff/eco1_signoff.log 2>/dev/null | tail -1
 echo "failed steps: ${names[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

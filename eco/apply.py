@@ -54,7 +54,8 @@ def main():
     # Paths in design.json count from the project root, so the copy's own
     # design names its files under the copy. The bench's vectors are not
     # patched and stay where they are, because the bench opens them by a
-    # path relative to its run folder.
+    # path relative to its run folder. The flow's settings and constraints
+    # are those of 1.0 and stay where they are too.
     design_file = target / "design.json"
     design = json.loads(design_file.read_text())
     prefix = out.as_posix()
@@ -66,9 +67,6 @@ def main():
     for key in ("spec", "model"):
         if key in design:
             design[key] = prefixed(design[key], prefix)
-    flow = design.get("flow", {})
-    if "sdc" in flow:
-        flow["sdc"] = [prefixed(path, prefix) for path in flow["sdc"]]
     design_file.write_text(json.dumps(design, indent=2) + "\n")
     print(f"apply: {len(args.patches)} patches applied in {prefix}")
 

@@ -1,6 +1,6 @@
 diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
 --- orig/tb/m2l_tb.sv	2026-12-23 08:56:45.975418242 +0000
-+++ new/tb/m2l_tb.sv	2026-12-23 09:42:59.356365557 +0000
++++ new/tb/m2l_tb.sv	2026-12-23 14:43:53.733143651 +0000
 @@ -32,20 +32,23 @@
    // status handshake lag is at most 60 ns
    localparam real STATUS_SETTLE_NS = 100.0;
@@ -32,7 +32,18 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
  
    // tlast faults of one buffer or vector
    localparam int FAULT_NONE    = 0;
-@@ -1254,8 +1257,9 @@
+@@ -679,6 +682,10 @@
+     apb_sample_edge = pclk_cycle;
+     apb_accesses    = apb_accesses + 1;
+     @(posedge pclk);
++    // The bus leaves the access phase 100 ps after the edge that ends it.
++    // Changed at that edge, Verilator's gate-level model of one netlist took
++    // the new bus values into a register at the same edge.
++    #0.1;
+     apb_random = int'(xorshift(apb_random));
+     psel    <= 1'b0;
+     penable <= 1'b0;
+@@ -1254,8 +1261,9 @@
    endtask
  
    // With psel low the bus carries no transfer, whatever pwrite and paddr say.
@@ -44,7 +55,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      @(posedge pclk);
      foreach (targets[i]) begin
        psel    <= 1'b0;
-@@ -1269,16 +1273,18 @@
+@@ -1269,16 +1277,18 @@
      check_irq(1'b0, where);
      apb_expect(ADDRESS_EVENT, event_bits, {where, ": EVENT"});
      apb_expect(ADDRESS_IRQ_ENABLE, enable, {where, ": IRQ_ENABLE"});
@@ -64,7 +75,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // A core event and a write of 1 to its EVENT bit are brought together,
-@@ -1374,8 +1380,10 @@
+@@ -1374,8 +1384,10 @@
    endtask
  
    task automatic run_apb();
@@ -77,7 +88,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      logic [11:0] read_only [4] = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_STEP_COUNT};
      int          open_step;
      logic [31:0] expected;
-@@ -1383,7 +1391,7 @@
+@@ -1383,7 +1395,7 @@
      reset_at_start();
  
      // reset values
@@ -86,7 +97,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      check_irq(1'b0, "after reset");
  
      // unlisted addresses
-@@ -1391,19 +1399,27 @@
+@@ -1391,19 +1403,27 @@
        apb_read_error(unlisted[i]);
      end
  
@@ -121,7 +132,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      // writes to read-only and unlisted addresses change nothing
      foreach (read_only[i]) begin
        apb_write(read_only[i], 32'hFFFF_FFFF, 1'b1);
-@@ -1412,10 +1428,11 @@
+@@ -1412,10 +1432,11 @@
      foreach (unlisted[i]) begin
        apb_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
      end
@@ -135,7 +146,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      start_case("short");
      op_fault[1]  = FAULT_EARLY;
      mp_fault[2]  = FAULT_MISSING;
-@@ -1429,6 +1446,7 @@
+@@ -1429,6 +1450,7 @@
      op_limit   = (open_step + 1) * OP_WORDS;
      mp_limit   = (open_step + 1) * MP_BEATS;
      desc_limit = open_step + 1;
@@ -143,7 +154,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      do begin
        check_status_snapshot(0, "apb case");
        wait_ns(150.0);
-@@ -1446,12 +1464,12 @@
+@@ -1446,12 +1468,12 @@
      end
      wait_case_done();
      check_idle_status("apb case");
@@ -159,7 +170,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h1 << i, 1'b0, 1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        check_irq(1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h0, 1'b1, 1'b0, $sformatf("IRQ_ENABLE cleared after bit %0d", i));
-@@ -1460,22 +1478,439 @@
+@@ -1460,22 +1482,439 @@
  
      // EVENT write 1 to clear
      apb_write(ADDRESS_EVENT, 32'h0, 1'b0);
@@ -605,7 +616,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1521,12 +1956,13 @@
+@@ -1521,12 +1960,13 @@
      if (status !== 32'h0000_0001) begin
        fail($sformatf("after the reset: STATUS %h, expected 1 (BUSY, TAG 0, sweep closed)", status));
      end
@@ -621,7 +632,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1938,6 +2374,7 @@
+@@ -1938,6 +2378,7 @@
        "reset_min":  run_reset_min();
        "stallend":   run_stallend();
        "snapshot":   run_snapshot();

@@ -14,7 +14,8 @@ a second reading of the plan and were checked against the design as built. R13
 was found by reading the status crossing as built. R14 and R15 come from a
 reading of the sign-off set-up of the first full pass (flow runs 11 to 13).
 R16 and R17 were found by the two mutants that the bench let survive. E1 to
-E15 come from two reviews of the release 1.1 change (section 3).
+E15 come from two reviews of the release 1.1 change (section 3), and E16
+from its trial sign-off.
 
 2 Findings
 ==========
@@ -127,7 +128,8 @@ had no part in them. The first read the requirements, the work order, the
 interface specification (sections 3 to 5) and the register RTL, and gave E1 to
 E5. The second read only the requirements, the interface specification and the
 ECO plan, and gave E6 to E15. The specification and the plan were fixed
-before the patch was written. The findings are listed in the following table.
+before the patch was written. E16 was found by the sign-off of the trial ECO
+round (run 21). The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +215,8 @@ before the patch was written. The findings are listed in the following table.
      - low
      - The round runs global_connect after the edit, after the repair and after the filler cells.
      - sign-off grid and lvs of m2l_eco1
+   * - E16
+     - The bench changed the APB bus at the pclk edge that ends an access. On the resynthesized netlist, Verilator's gate model took the new bus values into IRQ_ENABLE bit 3 at that edge, so gatesim of files.synth failed runs apb and reset_core while the RTL passed.
+     - medium
+     - The patched bench changes the bus 100 ps after that edge. The released 1.0 bench keeps the same race and passes on its own netlists.
+     - sign-off gatesim of m2l_eco1 (24 of 24, run 21)

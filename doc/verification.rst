@@ -77,3 +77,58 @@ test=snapshot finds the delivery edges from irq and reads STEP_COUNT and STATUS
 back to back, and the mutant gives two STEP_COUNT values between one pair of
 delivery edges, or a STEP_COUNT that disagrees with the TAG read beside it
 (m2l Interface Specification, section 3).
+
+3 Release 1.1
+=============
+
+The release 1.1 bench is the 1.0 bench with the patch of eco/, applied to a
+copy of the design. The sign-off bench allows at most twelve runs and release
+1.0 uses all twelve, so the step-match checks run inside test=apb, which also
+no longer treats 0x018 as unlisted. The checks can be run alone with
++test=stepmatch. They are listed in the following table.
+
+==============================  ==================================================
+Case                            Check
+==============================  ==================================================
+ordinary operation              target written ahead for every count 1 to 40, one
+                                irq rise at the delivery edge that brings it,
+                                cleared, no second set while the count stays
+target written at a delivery    the old target compared at that edge, the new one
+edge                            from the next, a new target equal to the arriving
+                                count not set
+target at or below the held     nothing set, then set when reached again after a
+count                           core reset
+target above the held count     written one edge before the delivery that brings
+                                it, set at that delivery
+set meets a write of 1          the bit stays set and irq does not fall
+core reset, target 0            set when the held count was 4, not when it was 0
+presetn                         a core reset inside presetn not reported, the first
+                                delivery after presetn sets nothing
+wrap at 2^32                    only in the APB unit bench (tests/unit/apb), which
+                                drives the snapshot inputs directly
+==============================  ==================================================
+
+The four-state check of 1.1 runs three copies of the block, with the resets
+released together, presetn first and rst_n first, sets every IRQ_ENABLE bit
+after both resets and finds irq and 40 EVENT reads known. The patched bench
+changes the APB bus 100 ps after the edge that ends an access (design review,
+E16). The figures below come from the sign-off of flow run 21 (m2l_eco1, at
+commit 7726fd4).
+
+===========================  ====================  ===============
+Measure                      Result                Bar
+===========================  ====================  ===============
+Bench runs                   12 of 12              every run
+Lines                        99.9 % (849 of 850)   90 %
+Branches                     99.6 % (231 of 232)   90 %
+Mutants, all modules         30 of 30              26 of 30
+Mutants, control logic       20 of 20              14 of 20
+Gate simulation              24 of 24              every run
+===========================  ====================  ===============
+
+Two weaknesses are known. Power-up with an undefined held count is caught only
+by the four-state check, because Verilator starts from zeros, and a capture at
+the last edge of reset only by the APB unit bench, which is not part of
+sign-off. A mutant draw with another seed (--seed 2) left 3 survivors in 1.0
+logic (m2l_workbank, m2l_lane, m2l_seq), none in the APB unit; the default draw
+has none.

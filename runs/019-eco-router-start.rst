@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run 19: Why the forced repair of run 13 routed badly
-==================================================
+====================================================
 
 The forced repair that was tried on the run 13 database with the 1.0 ECO stage
 inserted 4 hold buffers and cleared the wires of the 8 nets that they touched.

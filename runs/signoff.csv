@@ -14,3 +14,18 @@ m2l,setup_slack_ns,0.045136
 m2l,synth_cells,40439
 m2l,timed_endpoints,23276
 m2l,wire_length_um,249362
+m2l_eco1,bench_cycles,38926
+m2l_eco1,bench_step_cycles,974
+m2l_eco1,cell_area_um2,6373.87
+m2l_eco1,core_area_um2,19053
+m2l_eco1,die_area_um2,19662.7
+m2l_eco1,excepted_endpoints,212
+m2l_eco1,exceptions,21
+m2l_eco1,hold_slack_ns,0.009813
+m2l_eco1,max_delays_ns,1
+m2l_eco1,period_ns,1
+m2l_eco1,power_mw,111.376
+m2l_eco1,setup_slack_ns,0.043258
+m2l_eco1,synth_cells,40705
+m2l_eco1,timed_endpoints,23451
+m2l_eco1,wire_length_um,257985

@@ -175,4 +175,39 @@ something has a record of its own in this folder.
      - 0
      - 0
      - 11,285
-
+   * - 18
+     - 2026-12-23
+     - analysis: power and drop at SS on the run 17 database, VDD 3.10 %, VSS 3.25 % (over 3 %, listed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 19
+     - 2026-12-23
+     - router trials on the run 17 database: extraction in the routing session is the cause of the 440,934 first-pass violations
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 20
+     - 2026-12-23
+     - incremental round with a forced hold repair (1,214 buffers, 2,390 nets), router 2,590 to 0
+     - +16.0
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - \-
+   * - 21
+     - 2026-12-23
+     - release 1.1 ECO (make eco1) on the run 17 database at 7726fd4, SIGNOFF PASS m2l_eco1
+     - +43.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-

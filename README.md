@@ -14,15 +14,30 @@ The picture is the routed block of flow run 16: operator SRAMs at the west
 edge, the four lanes' bank pairs around the hub, and the keep-out in the
 northeast corner.
 
-**Release 1.0 is signed off.** One `make signoff` in a clean checkout of
-commit 915c9ed (flow run 16) rebuilt the block to GDS, gave SIGNOFF PASS from
-the `signoff` command, and passed the scan flush, the four-state check, the
-target and floorplan checks and the hand-off port check. The figures below
-come from that run and are recorded in runs/signoff.csv. The commits after
-915c9ed change only documents, run records, runs/signoff.csv and the emptied
-signoff/pending (the release commit is named in the section Release).
+**Release 1.0 is signed off; release 1.1 is built and passes sign-off, but is
+not released.** Release 1.1 adds a step-count match interrupt (STEP_TARGET at
+0x018 and EVENT.STEP_MATCH, m2l Interface Specification, section 3.1) as an ECO
+on the routed database of 1.0. On a working build (flow run 21: the 1.0
+database of run 17 and the ECO of commit 7726fd4) `signoff` gave SIGNOFF PASS
+for m2l_eco1 and the project's own checks passed. One `make signoff` from a
+clean checkout, which rebuilds 1.0 and the ECO together, has not been run for
+1.1, and neither has `signoff run --release` on m2l_eco1, so 1.1 is not
+released.
+
+## Releases
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 9afcd9e (design files equal to 915c9ed) | flow run 16 (make signoff in a clean checkout of 915c9ed), repeated by run 17 at 9afcd9e | SIGNOFF PASS m2l, `--release` PASS (29 passed) |
+| 1.1 (candidate) | 7726fd4 | flow run 21 (working build, not a clean make signoff) | SIGNOFF PASS m2l_eco1 (29 passed); not released |
+
+Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
+repository as delivered, and the commit above names it.
 
 ## Targets and results
+
+The table gives release 1.0 (flow run 16). The 1.1 figures of flow run 21 follow
+it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,6 +66,24 @@ views, which have typical timing only, and on the macro power of the
 specification, so they are estimates. The sign-off drc check ran its deck on
 41 of the die's 204 windows, as it draws them.
 
+### Release 1.1 (flow run 21)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack | +43.3 ps (func), +370.8 ps (shift) | sign-off slack of m2l_eco1, run 21 |
+| Hold at SS and FF | no negative slack | +9.8 ps (FF), +38.3 ps (SS) | sign-off slack, run 21 |
+| Static IR drop, each rail (TT) | at most 3 % | VDD 2.74 %, VSS 2.77 % | sign-off ir, run 21 |
+| Frozen 1.0 database | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | pass; exceptions name the 83 swept cells and 35 added flops | sign-off frozen, run 21 |
+| cells_added | at most 560 (trial 506 + 10 %) | 472 | sign-off goals, run 21 |
+| nets_rerouted | at most 1,225 (trial 1,018 + 20 %) | 978 | sign-off goals, run 21 |
+| Equivalence with the resynthesized RTL, RTL comparison | pass | pass | sign-off equiv and rtl, run 21 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs (step-match checks in test=apb); lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 21 |
+| Scan | 17 chains | 17 flushed, the pclk chain 93 long | scripts/scan_flush.sh, run 21 |
+| Four-state check of 1.1 | irq and the EVENT read known in each reset order | pass, 3 reset orders | build/eco1/src/tests/fourstate, run 21 |
+| Port registers, clk and pclk | 30 ps | +22.2 ps (clk), +6.7 ps (pclk) | scripts/check_targets.tcl, run 21 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 21 |
+| Router, incremental | ends at 0 violations | 2,155 at the first pass, 0 at the sixth | eco/round.tcl, run 21 |
+
 ## Closed and open
 
 Closed: the specification and interface (doc/), the design review table with
@@ -62,25 +95,37 @@ with its gated branches balanced to the mean, routing, the ECO stage, GDS and
 the hand-off views from committed make targets, and SIGNOFF PASS from one
 `make signoff` in a clean checkout.
 
+Closed for 1.1: the specification of the step-count match with its meeting
+cases, two reviews of the change and its ECO plan (E1 to E16), the RTL and
+bench patches in eco/, the endpoint comparison with SAT proof, the cone copy,
+the incremental round (the cause of the 440,934 first-pass violations was
+found, run 19, and a forced repair routed to 0 violations, run 20), the ECO
+sign-off configuration with its frozen table and goals, and the 1.1 hand-off
+views.
+
 Open:
 
-* The ECO stage's repair path (repair, then a full reroute) has been seen to
-  repair and route through two of the router's passes on the run 16 database with
-  a forced repair (465 cells new or resized), but not to finish a route. Flow
-  runs 16 and 17 did not need it (Run 16: make signoff from a clean checkout).
+* Release 1.1 has no clean-checkout `make signoff` and no `--release` run. Its
+  figures come from a working build (run 21).
+* The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
+  wire and routes the block again) stays unproven and stays as released. From
+  1.1 on, the block's ECO procedure is the incremental round of eco/round.tcl.
+* Drop at the SS corner (analysis, run 18, not the sign-off configuration):
+  VDD 3.10 % (19.5 mV) and VSS 3.25 % (20.5 mV) against 0.63 V, over the 3 %
+  limit. The drop in millivolts is nearly that of TT, and most of it lies on
+  the M8 and M9 mesh between the feed points and the cells. Sign-off judges
+  the typical corner, where 1.0 passed, and that verdict stands.
+* The sign-off bench allows twelve runs, all used by 1.0, so the step-match
+  run of 1.1 is carried inside test=apb (also runnable alone as
+  +test=stepmatch). The wrap of STEP_COUNT at 2^32 is checked only by the APB
+  unit bench, outside sign-off.
 * Sign-off's drc check samples the die (41 of 204 windows).
-* The drop check works at the typical corner, as the sign-off command does by
-  default: TT power on the workload against the 0.70 V supply. The same
-  19.5 mV taken against the 0.63 V of the SS corner would read 3.1 %. The
-  supply current at SS is about the same as at TT, so the drop at the SS
-  corner is not shown to meet 3 %. No drop run at SS has been made, because
-  the sign-off command judges the typical corner.
 * The hand-off views were checked for port agreement and read back into
   OpenROAD, but have not been used in a chip-level run.
 
 ## Release
 
-Release 1.0 is tag `m2l-1.0`, commit 9afcd9e. Its design files equal those
+Release 1.0 is commit 9afcd9e. Its design files equal those
 of commit 915c9ed, from which flow run 16 was built; the commits between add
 only the run's figures, records and documents and empty signoff/pending.
 `signoff run signoff/m2l.toml --release` on the build of flow run 16, with
@@ -108,7 +153,10 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
-| `make signoff` | from a clean checkout: the flow to GDS with the ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test (about 100 minutes) |
+| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0 |
+| `make eco1` | the 1.1 ECO on the 1.0 database: patched copy, synthesis, endpoint comparison, round, final report and GDS under build/flow/results/asap7/m2l/eco1 |
+| `make eco-repair-demo` | the incremental round with a forced hold repair on the 1.0 database, in build/eco_repair |
+| `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
 | `make model` | regenerates the vectors in tests/cases/ and runs the model's tests |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow to each stage, under build/flow/ |

@@ -89,4 +89,10 @@ of 5 damaged copies).
 ==========
 
 No make signoff from a clean checkout was run for release 1.1, so release 1.1
-is not released. signoff run --release was not run on m2l_eco1.
+is not released. ``signoff run signoff/m2l_eco1.toml --release`` on this
+working build, with commit 167611d checked out, gave:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS m2l_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -21,15 +21,15 @@ on the routed database of 1.0. On a working build (flow run 21: the 1.0
 database of run 17 and the ECO of commit 7726fd4) `signoff` gave SIGNOFF PASS
 for m2l_eco1 and the project's own checks passed. One `make signoff` from a
 clean checkout, which rebuilds 1.0 and the ECO together, has not been run for
-1.1, and neither has `signoff run --release` on m2l_eco1, so 1.1 is not
-released.
+1.1, so 1.1 is not released, although `signoff run --release` on that working
+build (at commit 167611d) also gave SIGNOFF PASS (30 passed, record 17 of 17).
 
 ## Releases
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 9afcd9e (design files equal to 915c9ed) | flow run 16 (make signoff in a clean checkout of 915c9ed), repeated by run 17 at 9afcd9e | SIGNOFF PASS m2l, `--release` PASS (29 passed) |
-| 1.1 (candidate) | 7726fd4 | flow run 21 (working build, not a clean make signoff) | SIGNOFF PASS m2l_eco1 (29 passed); not released |
+| 1.1 (candidate) | 7726fd4 | flow run 21 (working build, not a clean make signoff) | SIGNOFF PASS m2l_eco1 (29 passed), `--release` PASS on that build; not released |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
@@ -105,8 +105,8 @@ views.
 
 Open:
 
-* Release 1.1 has no clean-checkout `make signoff` and no `--release` run. Its
-  figures come from a working build (run 21).
+* Release 1.1 has no clean-checkout `make signoff`. Its figures, and its
+  `--release` verdict, come from a working build (run 21).
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From
   1.1 on, the block's ECO procedure is the incremental round of eco/round.tcl.

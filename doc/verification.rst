@@ -112,8 +112,8 @@ The four-state check of 1.1 runs three copies of the block, with the resets
 released together, presetn first and rst_n first, sets every IRQ_ENABLE bit
 after both resets and finds irq and 40 EVENT reads known. The patched bench
 changes the APB bus 100 ps after the edge that ends an access (design review,
-E16). The figures below come from the sign-off of flow run 21 (m2l_eco1, at
-commit 7726fd4).
+E16). The figures below come from the sign-off of m2l_eco1 in flow run 22, the
+make signoff of release 1.1 at commit e50f5e5, and equal those of run 21.
 
 ===========================  ====================  ===============
 Measure                      Result                Bar

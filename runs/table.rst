@@ -211,3 +211,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 22
+     - 2026-12-23
+     - make signoff in a clean clone of e50f5e5: 1.0 and the 1.1 ECO, SIGNOFF PASS m2l and m2l_eco1 (release 1.1), identical to runs 16 and 21
+     - +43.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-

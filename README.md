@@ -14,30 +14,29 @@ The picture is the routed block of flow run 16: operator SRAMs at the west
 edge, the four lanes' bank pairs around the hub, and the keep-out in the
 northeast corner.
 
-**Release 1.0 is signed off; release 1.1 is built and passes sign-off, but is
-not released.** Release 1.1 adds a step-count match interrupt (STEP_TARGET at
-0x018 and EVENT.STEP_MATCH, m2l Interface Specification, section 3.1) as an ECO
-on the routed database of 1.0. On a working build (flow run 21: the 1.0
-database of run 17 and the ECO of commit 7726fd4) `signoff` gave SIGNOFF PASS
-for m2l_eco1 and the project's own checks passed. One `make signoff` from a
-clean checkout, which rebuilds 1.0 and the ECO together, has not been run for
-1.1, so 1.1 is not released, although `signoff run --release` on that working
-build (at commit 167611d) also gave SIGNOFF PASS (30 passed, record 17 of 17).
+**Releases 1.0 and 1.1 are signed off.** Release 1.1 adds a step-count match
+interrupt (STEP_TARGET at 0x018 and EVENT.STEP_MATCH, m2l Interface
+Specification, section 3.1) as an ECO on the routed database of 1.0. One `make
+signoff` in a clean checkout of e50f5e5 (flow run 22) rebuilt 1.0 and the ECO,
+gave SIGNOFF PASS for m2l and m2l_eco1 and passed the project's own checks on
+both (18 of 18 steps), and `signoff run signoff/m2l_eco1.toml --release` on
+that build gave SIGNOFF PASS.
 
 ## Releases
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 9afcd9e (design files equal to 915c9ed) | flow run 16 (make signoff in a clean checkout of 915c9ed), repeated by run 17 at 9afcd9e | SIGNOFF PASS m2l, `--release` PASS (29 passed) |
-| 1.1 (candidate) | 7726fd4 | flow run 21 (working build, not a clean make signoff) | SIGNOFF PASS m2l_eco1 (29 passed), `--release` PASS on that build; not released |
+| 1.1 | e50f5e5 | flow run 22 (make signoff in a clean checkout of e50f5e5), the same databases as the working build of run 21 | SIGNOFF PASS m2l and m2l_eco1, `--release` PASS on m2l_eco1 (30 passed) |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-The table gives release 1.0 (flow run 16). The 1.1 figures of flow run 21 follow
-it.
+The table gives release 1.0 (flow run 16). The 1.1 figures follow it. They
+come from flow run 22, whose ECO database is byte-identical to that of the
+working build of run 21.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,23 +65,23 @@ views, which have typical timing only, and on the macro power of the
 specification, so they are estimates. The sign-off drc check ran its deck on
 41 of the die's 204 windows, as it draws them.
 
-### Release 1.1 (flow run 21)
+### Release 1.1 (flow run 22)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and shift | no negative slack | +43.3 ps (func), +370.8 ps (shift) | sign-off slack of m2l_eco1, run 21 |
-| Hold at SS and FF | no negative slack | +9.8 ps (FF), +38.3 ps (SS) | sign-off slack, run 21 |
-| Static IR drop, each rail (TT) | at most 3 % | VDD 2.74 %, VSS 2.77 % | sign-off ir, run 21 |
-| Frozen 1.0 database | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | pass; exceptions name the 83 swept cells and 35 added flops | sign-off frozen, run 21 |
-| cells_added | at most 560 (trial 506 + 10 %) | 472 | sign-off goals, run 21 |
-| nets_rerouted | at most 1,225 (trial 1,018 + 20 %) | 978 | sign-off goals, run 21 |
-| Equivalence with the resynthesized RTL, RTL comparison | pass | pass | sign-off equiv and rtl, run 21 |
-| Bench, coverage, mutants, gate simulation | pass | 12 runs (step-match checks in test=apb); lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 21 |
-| Scan | 17 chains | 17 flushed, the pclk chain 93 long | scripts/scan_flush.sh, run 21 |
-| Four-state check of 1.1 | irq and the EVENT read known in each reset order | pass, 3 reset orders | build/eco1/src/tests/fourstate, run 21 |
-| Port registers, clk and pclk | 30 ps | +22.2 ps (clk), +6.7 ps (pclk) | scripts/check_targets.tcl, run 21 |
-| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 21 |
-| Router, incremental | ends at 0 violations | 2,155 at the first pass, 0 at the sixth | eco/round.tcl, run 21 |
+| Setup at SS, func and shift | no negative slack | +43.3 ps (func), +370.8 ps (shift) | sign-off slack of m2l_eco1, run 22 |
+| Hold at SS and FF | no negative slack | +9.8 ps (FF), +38.3 ps (SS) | sign-off slack, run 22 |
+| Static IR drop, each rail (TT) | at most 3 % | VDD 2.74 %, VSS 2.77 % | sign-off ir, run 22 |
+| Frozen 1.0 database | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | pass; exceptions name the 83 swept cells and 35 added flops | sign-off frozen, run 22 |
+| cells_added | at most 560 (trial 506 + 10 %) | 472 | sign-off goals, run 22 |
+| nets_rerouted | at most 1,225 (trial 1,018 + 20 %) | 978 | sign-off goals, run 22 |
+| Equivalence with the resynthesized RTL, RTL comparison | pass | pass | sign-off equiv and rtl, run 22 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs (step-match checks in test=apb); lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 22 |
+| Scan | 17 chains | 17 flushed, the pclk chain 93 long | scripts/scan_flush.sh, run 22 |
+| Four-state check of 1.1 | irq and the EVENT read known in each reset order | pass, 3 reset orders | build/eco1/src/tests/fourstate, run 22 |
+| Port registers, clk and pclk | 30 ps | +22.2 ps (clk), +6.7 ps (pclk) | scripts/check_targets.tcl, run 22 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 22 |
+| Router, incremental | ends at 0 violations | 2,155 at the first pass, 0 at the sixth | eco/round.tcl, run 22 |
 
 ## Closed and open
 
@@ -105,8 +104,6 @@ views.
 
 Open:
 
-* Release 1.1 has no clean-checkout `make signoff`. Its figures, and its
-  `--release` verdict, come from a working build (run 21).
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From
   1.1 on, the block's ECO procedure is the incremental round of eco/round.tcl.
@@ -140,8 +137,20 @@ A second `make signoff` in a clean checkout of the release commit 9afcd9e
 (flow run 17) gave the same verdict, 8 of 8 steps passed, a final netlist
 byte-identical to run 16's and a runs/signoff.csv equal to the committed one.
 
-The hand-off views are built by `make handoff` into build/handoff/ and are
-described in the m2l Integration Notes (doc/integration.rst).
+Release 1.1 is commit e50f5e5. One `make signoff` in a clean clone of it (flow
+run 22) rebuilt 1.0 with a final netlist byte-identical to run 16's, then the
+ECO with a netlist and database byte-identical to those of run 21, and
+passed 18 of 18 steps. `signoff run signoff/m2l_eco1.toml --release` on that
+build, with e50f5e5 checked out, gave:
+
+```
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
+`make signoff` into build/handoff-1.1 (1.1), and are described in the m2l
+Integration Notes (doc/integration.rst).
 
 ## Use
 

@@ -5,7 +5,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/m2l.toml
 
-.PHONY: all model test-model bench function fourstate ci signoff
+.PHONY: all model test-model bench function fourstate ci signoff drc-review
 
 all: place
 
@@ -61,3 +61,22 @@ ci:
 # It takes about two hours and runs outside CI.
 signoff:
 	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Review of more drc windows
+# ----------------------------------------------------------------------------
+# Each sign-off run checks a draw of the die's windows. More draws of the
+# routed 1.1 block, on a build of make signoff, are counted by window here.
+# This is a review and no sign-off. At 3 cores a draw takes 5 to 10 minutes.
+DRC_SEEDS   ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+DRC_THREADS ?= 3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+drc-review:
+	set -e; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/m2l_eco1.toml --only drc --seed $$seed --out build/signoff/drc_seed$$seed -j $(DRC_THREADS); \
+	done
+	M2L_BOXES_ODB=build/flow/results/asap7/m2l/eco1/6_final.odb openroad -no_init -exit scripts/macro_boxes.tcl > build/signoff/drc_boxes.txt
+	$(KLAYOUT_PYTHON) tests/drc_windows_fault.py
+	set -o pipefail; $(KLAYOUT_PYTHON) scripts/drc_windows.py --die 165.888 118.53 --boxes build/signoff/drc_boxes.txt \
+	  build/signoff/m2l_eco1 $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)) | tee build/signoff/drc_windows.txt

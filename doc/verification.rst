@@ -129,6 +129,68 @@ Gate simulation              24 of 24              every run
 Two weaknesses are known. Power-up with an undefined held count is caught only
 by the four-state check, because Verilator starts from zeros, and a capture at
 the last edge of reset only by the APB unit bench, which is not part of
-sign-off. A mutant draw with another seed (--seed 2) left 3 survivors in 1.0
-logic (m2l_workbank, m2l_lane, m2l_seq), none in the APB unit; the default draw
-has none.
+sign-off.
+
+4 Mutant Review after Release 1.1
+=================================
+
+A second draw of mutants (``--seed 2``) on the release 1.1 copy left 3
+survivors, all in 1.0 logic. The 1.0 bench stays as released, so the answer
+went into the 1.1 bench patch after the release. Each survivor is listed in the
+following table.
+
+=======================================  =================================================
+Mutant                                   Outcome
+=======================================  =================================================
+17: lane 3 accumulator hold register,    caught by a new phase of test=stalls
+bit 2 lost on each edge without a read
+91: ``stall`` taken as 0 in the          survivor, argued to change no output, proof
+sequencer's step start                   undecided
+16: read enable of lane 2's working      survivor, argued to change no output, key step
+bank held at 1                           proved
+=======================================  =================================================
+
+Mutant 17 damages the held accumulator word only from the second frozen edge
+after a pass 3 accumulator read. Only a multipole stall that begins at entry 7
+of the next step freezes those edges, and the one such stall of the old bench
+did not change the rounded output. The new phase runs at the end of
+test=stalls on the workload case. For each of the 29 steps that follow a step
+adding to the local accumulator, beat 11 (coefficients 4 and 5 of the last
+lane) is withheld and then given so that it is taken exactly 4 to 15 edges
+after the step start, which freezes 0 to 10 edges. Every output beat is
+compared bit-exact with the vectors, and every step period must be 960 cycles
+(970 at a sweep start) plus max(0, delay - 5) frozen edges (m2l Interface
+Specification, sections 2.3 and 2.5). With the mutant, lane 3 coefficient 35
+is off by one in two of the five sweeps. The phase takes test=stalls from 0.6
+to 1.7 s.
+
+Mutant 91 differs from the design only in a cycle in which the step start and
+the stall are both high. A step start needs entry 947 (the last pass 3 entry)
+in S0 or an idle sequencer, and a stall at an edge comes from the condition
+two cycles earlier, when S0 to S2 could hold only entries 943 to 947 of pass
+3. Of those, only entry 947 carries a condition (the accumulator read of the
+emitter), and it is always met, because the emitter issues coefficient 35 in
+the edge after coefficient 34, which entry 932 already waited for. A formal
+proof of ``!(step_start && stall)`` on the whole block ran 25 minutes without
+a result, so the argument stands unproved. All 12 bench runs pass with that
+assertion added to a copy of the sequencer.
+
+Mutant 16 reads the bank at edges where the lane requests no read. The lane
+loads its hold register only after a requested read, and data from any other
+edge reaches the multiplier register only with its valid bit low, where the
+product is forced to 0. The key step, that a valid S4 entry always has a
+requested read pending or held, was proved on the lane with every input free
+and scan enable low. With scan enable high the data is undefined in 1.0 too.
+
+The figures of the patched bench, on the ECO netlist of flow runs 21 and 22,
+are given in the following table.
+
+===========================  =====================  =====================
+Check                        Default draw           ``--seed 2``
+===========================  =====================  =====================
+Bench runs                   12 of 12               12 of 12
+Lines, branches              849/850, 231/232       849/850, 231/232
+Mutants, all modules         30 of 30               29 of 30
+Mutants, control logic       20 of 20               19 of 20
+Gate simulation              24 of 24               (not run)
+===========================  =====================  =====================

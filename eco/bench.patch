@@ -1,6 +1,6 @@
 diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
---- orig/tb/m2l_tb.sv	2026-12-23 08:56:45.975418242 +0000
-+++ new/tb/m2l_tb.sv	2026-12-23 14:43:53.733143651 +0000
+--- orig/tb/m2l_tb.sv	2026-12-23 08:30:30.669875365 +0000
++++ new/tb/m2l_tb.sv	2026-12-23 16:02:11.013532336 +0000
 @@ -32,20 +32,23 @@
    // status handshake lag is at most 60 ns
    localparam real STATUS_SETTLE_NS = 100.0;
@@ -43,7 +43,92 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      apb_random = int'(xorshift(apb_random));
      psel    <= 1'b0;
      penable <= 1'b0;
-@@ -1254,8 +1261,9 @@
+@@ -1015,6 +1022,74 @@
+     return mp_accept_cycle[(step + 1) * MP_BEATS] - mp_accept_cycle[step * MP_BEATS];
+   endfunction
+ 
++  // A step whose predecessor adds to the local accumulator waits at entry 7,
++  // the first read of (2, 2), for beat 11, which holds coefficients 4 and 5
++  // of the last lane. Entry 7 is in S0 in the cycle that ends at edge E + 8,
++  // so the stall freezes the edges from E + 10, just after the accumulator
++  // read of the previous step's last pass 3 entry, and that entry's S10 write
++  // must use the data held through every frozen edge. The beat is taken at
++  // edge E + delay and its coefficients are written at the next two edges,
++  // so the step takes max(0, delay - 5) cycles longer.
++  localparam int SOURCE_HOLD_BEAT  = 3 * LANES - 1;
++  localparam int SOURCE_HOLD_ENTRY = 7;
++
++  task automatic source_hold_round(input string name);
++    int extra [MAX_STEPS];
++    int trial;
++    int delay;
++    int start_edge;
++    int take_edge;
++    int period;
++    int expected;
++    start_case(name);
++    foreach (extra[i]) begin
++      extra[i] = 0;
++    end
++    trial = 0;
++    for (int step = 2; step + 1 < case_steps; step++) begin
++      if (!step_first[step] && !step_first[step - 1]) begin
++        delay    = 4 + trial % 12;
++        mp_limit = step * MP_BEATS + SOURCE_HOLD_BEAT;
++
++        // the step starts one edge before its successor's descriptor is taken
++        wait (desc_generation == case_generation && desc_index > step + 1);
++        @(negedge clk);
++        start_edge = desc_accept_cycle[step + 1] - 1;
++        wait_until_cycle(start_edge + delay - 1);
++        if (mp_index != step * MP_BEATS + SOURCE_HOLD_BEAT) begin
++          abort($sformatf("stalls: beat %0d of step %0d is not waiting at edge %0d (mp index %0d)",
++                          SOURCE_HOLD_BEAT, step, start_edge + delay - 1, mp_index));
++        end
++        mp_limit = case_steps * MP_BEATS;
++        wait (mp_index > step * MP_BEATS + SOURCE_HOLD_BEAT);
++        @(negedge clk);
++        take_edge = mp_accept_cycle[step * MP_BEATS + SOURCE_HOLD_BEAT];
++        if (take_edge != start_edge + delay) begin
++          abort($sformatf("stalls: beat %0d of step %0d taken at edge %0d, planned %0d", SOURCE_HOLD_BEAT, step,
++                          take_edge, start_edge + delay));
++        end
++        extra[step] = (delay > SOURCE_HOLD_ENTRY - 2) ? delay - (SOURCE_HOLD_ENTRY - 2) : 0;
++        $display("stalls source hold: case %s step %0d starts at edge %0d, beat %0d taken at %0d, %0d frozen edges expected",
++                 case_name, step, start_edge, SOURCE_HOLD_BEAT, take_edge, extra[step]);
++        trial = trial + 1;
++      end
++    end
++    wait_case_done();
++    if (trial < 12) begin
++      abort($sformatf("stalls: only %0d source hold trials in case %s", trial, name));
++    end
++
++    // a step's period is 960 cycles plus its frozen edges
++    for (int step = 1; step + 1 < case_steps; step++) begin
++      period   = desc_accept_cycle[step + 1] - desc_accept_cycle[step];
++      expected = (step_first[step] ? FIRST_STEP_CYCLES : STEP_CYCLES) + extra[step - 1];
++      if (period != expected) begin
++        fail($sformatf("stalls: case %s step %0d started %0d cycles after step %0d, expected %0d (%0d frozen edges)",
++                       case_name, step, period, step - 1, expected, extra[step - 1]));
++      end
++    end
++  endtask
++
+   // Beat 10 of step 7 holds entry 7 in S2 while step 6, which adds to the
+   // local accumulator, has its last pass 3 result in S10 after its
+   // accumulator read, so that read must be kept through the stall.
+@@ -1082,6 +1157,9 @@
+         end
+       end
+     end
++
++    // Source withheld across the last accumulator read of a step
++    source_hold_round("workload");
+     check_idle_status("stalls");
+     apb_expect(ADDRESS_EVENT, EVENT_SWEEP_DONE, "stalls: EVENT");
+   endtask
+@@ -1254,8 +1332,9 @@
    endtask
  
    // With psel low the bus carries no transfer, whatever pwrite and paddr say.
@@ -55,7 +140,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      @(posedge pclk);
      foreach (targets[i]) begin
        psel    <= 1'b0;
-@@ -1269,16 +1277,18 @@
+@@ -1269,16 +1348,18 @@
      check_irq(1'b0, where);
      apb_expect(ADDRESS_EVENT, event_bits, {where, ": EVENT"});
      apb_expect(ADDRESS_IRQ_ENABLE, enable, {where, ": IRQ_ENABLE"});
@@ -75,7 +160,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // A core event and a write of 1 to its EVENT bit are brought together,
-@@ -1374,8 +1384,10 @@
+@@ -1374,8 +1455,10 @@
    endtask
  
    task automatic run_apb();
@@ -88,7 +173,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      logic [11:0] read_only [4] = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_STEP_COUNT};
      int          open_step;
      logic [31:0] expected;
-@@ -1383,7 +1395,7 @@
+@@ -1383,7 +1466,7 @@
      reset_at_start();
  
      // reset values
@@ -97,7 +182,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      check_irq(1'b0, "after reset");
  
      // unlisted addresses
-@@ -1391,19 +1403,27 @@
+@@ -1391,19 +1474,27 @@
        apb_read_error(unlisted[i]);
      end
  
@@ -132,7 +217,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      // writes to read-only and unlisted addresses change nothing
      foreach (read_only[i]) begin
        apb_write(read_only[i], 32'hFFFF_FFFF, 1'b1);
-@@ -1412,10 +1432,11 @@
+@@ -1412,10 +1503,11 @@
      foreach (unlisted[i]) begin
        apb_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
      end
@@ -146,7 +231,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      start_case("short");
      op_fault[1]  = FAULT_EARLY;
      mp_fault[2]  = FAULT_MISSING;
-@@ -1429,6 +1450,7 @@
+@@ -1429,6 +1521,7 @@
      op_limit   = (open_step + 1) * OP_WORDS;
      mp_limit   = (open_step + 1) * MP_BEATS;
      desc_limit = open_step + 1;
@@ -154,7 +239,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      do begin
        check_status_snapshot(0, "apb case");
        wait_ns(150.0);
-@@ -1446,12 +1468,12 @@
+@@ -1446,12 +1539,12 @@
      end
      wait_case_done();
      check_idle_status("apb case");
@@ -170,7 +255,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h1 << i, 1'b0, 1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        check_irq(1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h0, 1'b1, 1'b0, $sformatf("IRQ_ENABLE cleared after bit %0d", i));
-@@ -1460,22 +1482,439 @@
+@@ -1460,22 +1553,439 @@
  
      // EVENT write 1 to clear
      apb_write(ADDRESS_EVENT, 32'h0, 1'b0);
@@ -616,7 +701,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1521,12 +1960,13 @@
+@@ -1521,12 +2031,13 @@
      if (status !== 32'h0000_0001) begin
        fail($sformatf("after the reset: STATUS %h, expected 1 (BUSY, TAG 0, sweep closed)", status));
      end
@@ -632,7 +717,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1938,6 +2378,7 @@
+@@ -1938,6 +2449,7 @@
        "reset_min":  run_reset_min();
        "stallend":   run_stallend();
        "snapshot":   run_snapshot();
@@ -641,8 +726,8 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      endcase
      $display("m2l_tb summary: %s, %0d clk cycles, %0d le beats checked, %0d APB accesses, %0d errors",
 diff -ruN orig/tests/fourstate/fourstate_tb.sv new/tests/fourstate/fourstate_tb.sv
---- orig/tests/fourstate/fourstate_tb.sv	2026-12-23 08:56:45.976337386 +0000
-+++ new/tests/fourstate/fourstate_tb.sv	2026-12-23 09:35:51.853346963 +0000
+--- orig/tests/fourstate/fourstate_tb.sv	2026-12-23 08:30:30.675151351 +0000
++++ new/tests/fourstate/fourstate_tb.sv	2026-12-23 15:49:48.047123993 +0000
 @@ -9,40 +9,33 @@
    localparam real CLK_PERIOD  = 1.0;
    localparam real PCLK_PERIOD = 5.0;
@@ -903,7 +988,7 @@ diff -ruN orig/tests/fourstate/fourstate_tb.sv new/tests/fourstate/fourstate_tb.
      end
 diff -ruN orig/tests/unit/apb/apb_tb.sv new/tests/unit/apb/apb_tb.sv
 --- orig/tests/unit/apb/apb_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ new/tests/unit/apb/apb_tb.sv	2026-12-23 09:36:49.429488144 +0000
++++ new/tests/unit/apb/apb_tb.sv	2026-12-23 15:49:48.047335838 +0000
 @@ -0,0 +1,202 @@
 +// ============================================================================
 +// apb_tb.sv  Step-count match of the APB unit
@@ -1109,7 +1194,7 @@ diff -ruN orig/tests/unit/apb/apb_tb.sv new/tests/unit/apb/apb_tb.sv
 +endmodule
 diff -ruN orig/tests/unit/apb/run.sh new/tests/unit/apb/run.sh
 --- orig/tests/unit/apb/run.sh	1970-01-01 00:00:00.000000000 +0000
-+++ new/tests/unit/apb/run.sh	2026-12-23 09:36:49.419269382 +0000
++++ new/tests/unit/apb/run.sh	2026-12-23 15:49:48.047383945 +0000
 @@ -0,0 +1,20 @@
 +#!/bin/sh
 +# ============================================================================

@@ -67,8 +67,9 @@ signoff:
 # ----------------------------------------------------------------------------
 # Each sign-off run checks a draw of the die's windows. More draws of the
 # routed 1.1 block, on a build of make signoff, are counted by window here.
-# This is a review and no sign-off. At 3 cores a draw takes 5 to 10 minutes.
-DRC_SEEDS   ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+# This is a review and no sign-off. At 3 cores a draw takes 5 to 10 minutes,
+# so the 23 draws take about three hours.
+DRC_SEEDS   ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
 DRC_THREADS ?= 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

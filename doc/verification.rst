@@ -171,16 +171,21 @@ two cycles earlier, when S0 to S2 could hold only entries 943 to 947 of pass
 3. Of those, only entry 947 carries a condition (the accumulator read of the
 emitter), and it is always met, because the emitter issues coefficient 35 in
 the edge after coefficient 34, which entry 932 already waited for. A formal
-proof of ``!(step_start && stall)`` on the whole block ran 25 minutes without
-a result, so the argument stands unproved. All 12 bench runs pass with that
-assertion added to a copy of the sequencer.
+proof of ``!(step_start && stall)`` on the whole block, set up on a scratch
+copy that is not kept in the repository, ran 25 minutes without a result, so
+the argument stands unproved. All 12 bench runs passed with that assertion
+added to a scratch copy of the sequencer.
 
 Mutant 16 reads the bank at edges where the lane requests no read. The lane
 loads its hold register only after a requested read, and data from any other
 edge reaches the multiplier register only with its valid bit low, where the
 product is forced to 0. The key step, that a valid S4 entry always has a
-requested read pending or held, was proved on the lane with every input free
-and scan enable low. With scan enable high the data is undefined in 1.0 too.
+requested read pending or held, is proved on the lane with every input free
+and scan enable low by tests/formal/lane_read/run.sh (SymbiYosys, abc pdr,
+about 3 s). The script also proves the property without the hold term and
+requires that run to fail, which it does at the fifth step. The step from
+there to the outputs is the argument above, not a proof. With scan enable high
+the data is undefined in 1.0 too.
 
 The figures of the patched bench, on the ECO netlist of flow runs 21 and 22,
 are given in the following table.

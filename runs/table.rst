@@ -220,3 +220,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 23
+     - 2026-12-23
+     - reviews on the 1.1 layout of runs 21 and 22: more drc draws (windows reached, all pass) and a second mutant draw (survivor 17 caught by a new stalls phase)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -116,12 +116,12 @@ Open:
   run of 1.1 is carried inside test=apb (also runnable alone as
   +test=stepmatch). The wrap of STEP_COUNT at 2^32 is checked only by the APB
   unit bench, outside sign-off.
-* Sign-off's drc check samples the die (41 of 204 windows). A review of 16
-  draws on the 1.1 layout (`make drc-review`, run 23) reached 142 of the 204
-  windows, every draw passed, and 59 of the 62 windows not reached lie at
+* Sign-off's drc check samples the die (41 of 204 windows). A review of 23
+  more draws on the 1.1 layout (`make drc-review`, run 23) reached 152 of the
+  204 windows, every draw passed, and 50 of the 52 windows not reached lie at
   least half under the macros, their halos and the northeast keep-out. The
-  other 3 lie in the northwest corner ((0,10), (0,11), (1,11)) and have not
-  been checked by the deck.
+  other 2 lie at the northwest corner ((0,10) and (0,11), counted from the
+  southwest) and have not been checked by the deck in any run.
 * A second draw of mutants (`--seed 2`) on 1.1 left two survivors in 1.0
   logic, each argued in the m2l Verification Record (section 4) to change no
   output: the sequencer's step start without the stall (proof undecided after
@@ -176,7 +176,8 @@ as signed off.
 | `make eco1` | the 1.1 ECO on the 1.0 database: patched copy, synthesis, endpoint comparison, round, final report and GDS under build/flow/results/asap7/m2l/eco1 |
 | `make eco-repair-demo` | the incremental round with a forced hold repair on the 1.0 database, in build/eco_repair |
 | `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
-| `make drc-review` | on a build of `make signoff`: 15 more drc draws of the 1.1 layout (`--seed`), then the windows they reached (a review, not a sign-off) |
+| `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`), then the windows they reached (a review, not a sign-off) |
+| `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
 | `make model` | regenerates the vectors in tests/cases/ and runs the model's tests |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow to each stage, under build/flow/ |

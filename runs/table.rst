@@ -229,3 +229,12 @@ something has a record of its own in this folder.
      - \-
      - \-
      - \-
+   * - 24
+     - 2026-12-23
+     - make signoff in a clean clone of 0ad4887 (1.1 bench patch with the new stalls phase), SIGNOFF PASS m2l and m2l_eco1, databases identical to run 22
+     - +43.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-

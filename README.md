@@ -29,6 +29,12 @@ that build gave SIGNOFF PASS.
 | 1.0 | 9afcd9e (design files equal to 915c9ed) | flow run 16 (make signoff in a clean checkout of 915c9ed), repeated by run 17 at 9afcd9e | SIGNOFF PASS m2l, `--release` PASS (29 passed) |
 | 1.1 | e50f5e5 | flow run 22 (make signoff in a clean checkout of e50f5e5), the same databases as the working build of run 21 | SIGNOFF PASS m2l and m2l_eco1, `--release` PASS on m2l_eco1 (30 passed) |
 
+After release 1.1, main changed only the 1.1 bench patch (a new phase of
+test=stalls, m2l Verification Record, section 4) and added review scripts. One
+`make signoff` in a clean clone of 0ad4887 (flow run 24) passed 18 of 18 steps
+with SIGNOFF PASS on m2l and m2l_eco1 and databases byte-identical to run 22's.
+The figures below hold for main as well.
+
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
 
@@ -99,8 +105,9 @@ cases, two reviews of the change and its ECO plan (E1 to E16), the RTL and
 bench patches in eco/, the endpoint comparison with SAT proof, the cone copy,
 the incremental round (the cause of the 440,934 first-pass violations was
 found, run 19, and a forced repair routed to 0 violations, run 20), the ECO
-sign-off configuration with its frozen table and goals, and the 1.1 hand-off
-views.
+sign-off configuration with its frozen table and goals, the 1.1 hand-off
+views, and release 1.1 from one clean `make signoff` (run 22) with `--release`
+passing.
 
 Open:
 

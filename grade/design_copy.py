@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 RELEASE_PATCHES = ["eco/rtl.patch", "eco/bench.patch"]
-GRADE_PATCHES = ["grade/constraints.patch"]
+GRADE_PATCHES = ["grade/bench.patch", "grade/constraints.patch"]
 
 
 def main():

@@ -369,10 +369,13 @@ a hard blockage and the rest a soft one.
 
 The power grid has follow-pin rails on M1 and M2, a mesh on M5 and M6 that also
 crosses every macro's M4 supply pins, and a top mesh on M8 and M9. The M9
-straps are the block's supply pins, and only vias land on M7. Macro power for
-the drop analysis is 6 mW for each fakeram_256x128, 4 mW for each
-fakeregfile_128x64 and 3 mW for each fakeregfile_64x64. The limit is 3 % of
-the supply on each rail.
+straps are the block's supply pins, and only vias land on M7. The
+specification gives the macro power for the drop analysis as 6 mW for each
+fakeram_256x128, 4 mW for each fakeregfile_128x64 and 3 mW for each
+fakeregfile_64x64, 40 mW over the ten macros. The sign-off adds this power to
+the macros' own power from their Liberty views, 49.9 mW over the ten macros
+at the sustained workload, so the drop of releases 1.0 and 1.1 was judged with
+89.9 mW of macro power (run 26). The limit is 3 % of the supply on each rail.
 
 The drop figures assume the following bump plan, which the chip must provide
 over each copy of the block. Each rail has its bumps on a square grid of

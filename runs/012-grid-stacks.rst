@@ -20,9 +20,10 @@ The whole sign-off run gave SIGNOFF FAIL on one check:
 
 The M7.W.2 markers are gone, and the pending row was removed. The drop on VDD
 rose from 2.83 % to 3.03 %. The lowered northeast accumulator bank now stands
-directly above the southeast one, so two 3 mW banks share one column of the
-grid, and the worst node is the southeast bank's supply pin, about 23 um from
-the nearest VDD feed point. The drop stands in signoff/pending.
+directly above the southeast one, so two banks share one column of the grid
+(each with the specification's 3 mW added to the 5.5 mW of its own Liberty
+view, run 26), and the worst node is the southeast bank's supply pin, about
+23 um from the nearest VDD feed point. The drop stands in signoff/pending.
 
 The figures of the two sign-off runs are listed in the following table.
 

@@ -201,7 +201,9 @@ load is 5 buffers from the port.
   would read 3.1 %, and the supply current at SS is about the same as at
   TT, so the drop at the SS corner is not shown to meet 3 %. No drop run at
   SS was made.
-* Power, drop and every path through a macro rest on the abstract SRAM views
-  and the macro power of the specification, so they are estimates.
+* Power, drop and every path through a macro rest on the abstract SRAM views,
+  so they are estimates. The sign-off adds the specification's 40 mW of macro
+  power to the views' own 49.9 mW, so the drop was judged with 89.9 mW of
+  macro power, not with the specification's power alone (run 26).
 * The hand-off views were checked for port agreement only. They have not
   been read by a chip-level router or timing run.

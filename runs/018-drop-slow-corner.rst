@@ -42,4 +42,9 @@ straps would be the fix, and neither was made. The verdict of release 1.0,
 which judges the typical corner as the sign-off command does, stands as
 recorded.
 
-The power and drop rest on the abstract SRAM views, so they are estimates.
+The power and drop rest on the abstract SRAM views, so they are estimates. As
+in the sign-off, the macros carry the specification's 40 mW on top of the power
+of their own Liberty views (49.9 mW in the sign-off at TT), so the 3 % at SS is
+missed with about 89.9 mW of macro power. With the specification's power
+alone, the drop of release 1.1 at SS is 2.00 % on VDD and 1.95 % on VSS
+(run 26).

@@ -238,3 +238,30 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 25
+     - 2026-12-23
+     - bench of the 1.1 GHz grade m2l_1100: grade bench patch, lock, design, bench, coverage and mutants pass at 0.909 ns, bench passes at 1.0 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 26
+     - 2026-12-24
+     - SRAM power views without power of their own; drop of 1.1 with the specification's SRAM power at TT and SS, and of m2l_1100 at SS on the 1.1 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 27
+     - 2026-12-24
+     - make signoff of 8a31376 (18 of 18, SIGNOFF PASS m2l and m2l_eco1, identical to run 22), then the 1.1 layout timed at 909 ps: 30 endpoints fail setup by class
+     - -47.7
+     - -409.1
+     - +9.8
+     - 0
+     - 0
+     - \-

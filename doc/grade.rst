@@ -1,0 +1,345 @@
+=====================================
+m2l 1.1 GHz Speed Grade Plan
+=====================================
+
+1 Grade
+=======
+
+The speed grade m2l_1100 runs the core clock at 1.1 GHz (909 ps) for the
+accelerator's faster product, which takes it as a drop-in for the 1.0 GHz
+block. It has the function of release 1.1 (m2l Interface Specification,
+sections 3 and 3.1) and keeps the outline, pins, pin order, keep-out, power
+grid and bump plan of releases 1.0 and 1.1. The port budgets of the m2l
+Interface Specification stay as they are in ps, pclk stays at 200 MHz and the
+shift clock at 100 MHz. The grade is to be release 1.2. It is in preparation
+and is not signed off.
+
+The grade is prepared before it is implemented. Its testbench is made correct
+at 0.909 ns and then locked, the paths that fail at 909 ps on the 1.1 layout
+are measured by class, and the drop analysis takes the specification's SRAM
+power at the faster clock. No path is repaired and no layout is built yet.
+
+The limits of the grade differ from those of the 1.0 GHz block as listed in
+the following table. Everything else is the same.
+
+==============================  ====================  ====================
+Limit                           m2l, m2l_eco1         m2l_1100
+==============================  ====================  ====================
+clk period and target           1.000 ns              0.909 ns
+Longest set_max_delay           1.000 ns              0.909 ns
+Power and drop corner           TT                    SS (0.63 V)
+SRAM power, 256x128             6.0 mW, added to the  6.6 mW, the whole
+                                view's own            power
+SRAM power, 128x64 two-port     4.0 mW, added         4.4 mW, whole
+SRAM power, 64x64 two-port      3.0 mW, added         3.3 mW, whole
+==============================  ====================  ====================
+
+The SRAM power scales with the clock because almost all of it is clock power
+(section 6).
+
+2 Design Copy and Constraints
+=============================
+
+The grade's design is a copy of its own, build/m2l_1100/src, made by
+``make m2l_1100-src`` (grade/design_copy.py). The rule copies the project,
+applies the two patches of release 1.1 (eco/rtl.patch and eco/bench.patch)
+and then the grade's own patches (grade/bench.patch and
+grade/constraints.patch), and sets clk's period_ns and target_ns to 0.909 in
+the copy's design.json. The RTL of the copy is that of release 1.1. The 1.0
+and 1.1 sources, constraints and sign-off configurations are not changed.
+
+The grade's constraints differ from those of the block in the clk period and
+in the bounds of the asynchronous inputs and crossings, which follow the
+period. They are listed in the following table.
+
+=============================================  ==========  ==========
+Constraint (ps)                                m2l         m2l_1100
+=============================================  ==========  ==========
+clk period, func                               1000        909
+rst_n and presetn bound, func and shift        1000        909
+Status request and acknowledge bounds          1000        909
+Snapshot bound into pclk                       1000        909
+pclk period, shift periods, port delays        unchanged   unchanged
+=============================================  ==========  ==========
+
+With the port budgets kept in ps, the time left inside the block shrinks by
+the whole 91 ps. It is listed for each interface in the following table,
+before the 30 ps setup uncertainty.
+
+==============================  =========  =========  ==========
+Interface                       Budget     At 1.0 ns  At 0.909 ns
+==============================  =========  =========  ==========
+Operator stream inputs          500 ps     500 ps     409 ps
+Multipole stream, descriptor    400 ps     600 ps     509 ps
+Local-expansion stream          450 ps     550 ps     459 ps
+APB (pclk, 5 ns)                2.0 ns     3.0 ns     3.0 ns
+==============================  =========  =========  ==========
+
+signoff/m2l_1100.toml includes only the grade's locked limits. Until the
+grade has a layout of its own it names the routed 1.1 database of make
+signoff, so that the grade's checks can time and power that layout.
+
+3 Testbench
+===========
+
+The 1.1 testbench could not pass at 0.909 ns, because test=apb took the pclk
+edge of the next STEP_COUNT delivery from the ratio of the two clocks, which is
+a whole number of delivery periods only at 1.0 ns (design review finding F1).
+The grade's bench patch, grade/bench.patch, computes every such time or count
+from the two periods. It predicts each delivery edge from the observed lag of
+the status snapshot, runs clk at exactly its period in whole picoseconds, and
+derives reset lengths and the offset sweeps of test=apb and test=reset_min
+from the periods. No check, expected value or tolerance was removed or widened
+(Run 25: Bench of the 1.1 GHz grade m2l_1100, section 2, lists every changed
+line with the check that it serves). The same bench passes at 0.909 ns and at
+1.0 ns.
+
+The grade's testbench consists of the following files. They are to be locked
+before the implementation starts, and a change to any of them after that is a
+change of the grade's testbench.
+
+======================================  ============================================
+File                                    Part
+======================================  ============================================
+tb/m2l_tb.sv                            top-level testbench of release 1.0
+eco/bench.patch                         bench patch of release 1.1, which also
+                                        creates tests/unit/apb
+grade/bench.patch                       bench patch of the grade
+tests/cases/                            vectors, read from the project root
+sim/models/fakeram_256x128.sv,          SRAM models
+fakeregfile_128x64.sv,
+fakeregfile_64x64.sv
+tests/fourstate/fourstate_tb.sv,        four-state check
+icg_model.sv, run.sh
+design.json (bench section)             the twelve runs
+grade/design_copy.py, grade/grade.mk    the design copy that the bench runs on
+signoff/m2l_1100.toml                   the grade's sign-off configuration
+======================================  ============================================
+
+The figures of run 25 are listed in the following table.
+
+=====================================  ==================  ==================
+Check                                  0.909 ns            1.0 ns
+=====================================  ==================  ==================
+Bench runs                             12 of 12            12 of 12
+Lines and branches                     99.9 %, 99.6 %      not run
+Mutants, all modules and control       30 of 30, 20 of 20  not run
+bench_step_cycles                      974                 974
+=====================================  ==================  ==================
+
+4 Paths at 909 ps
+=================
+
+The routed database of release 1.1 was timed with the grade's constraints by
+sign-off's timing checks, and the failing endpoints were split by class with
+grade/paths.tcl (Run 27: Paths of the 1.1 layout at 909 ps). Only setup in
+func at SS fails, at 30 of 9,409 endpoints, with a worst slack of -47.7 ps and
+a total of -409.1 ps. Setup at FF and in shift passes, and hold equals that of
+1.1 (+9.8 ps at FF). The classes are listed in the following table, with the
+hold slack of the same endpoints at FF.
+
+=====================  =====  ======  =======  =====  =========  =========
+Class                  Count  Worst   TNS      Cells  LVT/RVT/   Hold FF
+                              (ps)    (ps)            SLVT       (ps)
+=====================  =====  ======  =======  =====  =========  =========
+Macro read to macro    3      -34.0   -88.1    22     13/9/0     +30.7
+write
+Ports to clock-gate    3      -27.4   -60.7    10     5/5/0      +128.5
+enables
+Reset synchronizer to  9      -47.7   -203.0   14     7/6/1      +122.3
+clock-gate enables
+Broadcast and bank     0      \-      \-       0      \-         \-
+addresses
+Others (le_tready to   15     -6.7    -57.3    33     33/0/0     +31.1
+emitter data)
+=====================  =====  ======  =======  =====  =========  =========
+
+Every failing path ends in cells of the LVT or RVT flavor, and every cell but
+one has an SLVT twin of the same footprint and pins. Swapped in a what-if
+timing session on sign-off's extraction, the 77 cells of the failing paths
+give +0.5 ps of setup at SS with hold at FF unchanged (+9.8 ps), and the SLVT
+share rises from 0.33 % to 0.49 % of 47,719 cells, against the 28 % of the
+specification. The 163 cells of every path under +25 ps give +28.8 ps, but
+three of them carry short paths whose hold at FF falls under 10 ps, to +3.5 ps
+at the operator buffer's fill count.
+
+The method for each class is the following.
+
+* Macro read to macro write. The read-modify-write of lane 2's accumulator
+  bank starts at the macro's 239.8 ps read delay, which no change of the block
+  shortens, and spends 605 ps in 13 cells. Its cells are swapped to SLVT in
+  place. Two of them are hold buffers on carry nets that short paths share, so
+  each swap is judged by the hold slack at FF of every path through the cell.
+* Ports to clock-gate enables. le_tready and mp_tvalid keep their budgets in
+  ps, and each gate is clocked about 127 ps before the mean arrival that the
+  port delay counts from. The three cells between the port and each enable
+  are swapped to SLVT. A later clock to the gate is not used, because it
+  would delay every register behind the gate.
+* Reset synchronizer to clock-gate enables. The core reset reaches lane 3's
+  stage gates through four buffers across the die (294 ps), and the gates are
+  clocked 135 ps before the synchronizer. The buffers and the enable logic are
+  swapped to SLVT. No exception is put on these paths, since the enables are
+  also the stall's (m2l Multipole-to-Local Translation Engine, section 6.1).
+* Broadcast and bank addresses. None fails and none is under +25 ps. No
+  change is planned, and each trial checks that none falls.
+* Others. le_tready to the emitter's output data registers misses by up to
+  6.7 ps through the registers' load enable, an AND4 whose buffer drives 116
+  loads, and two cells before each register. Those cells are swapped to SLVT.
+
+Clock gates, clock buffers and registers are not swapped, so the clock tree and
+the launch times stay as they are. The enables' ICGx1 gates are RVT, and their
+88.7 ps setup time at SS would shrink with SLVT gates, but a gate is also a
+clock-tree cell whose delay reaches every register behind it.
+
+Paths through the macros rest on their typical-only views with 10 % derates,
+so their figures are estimates.
+
+5 Implementation
+================
+
+The grade is to be implemented as an ECO on the routed 1.1 database of make
+signoff, not by a new implementation on the same floorplan, for the
+following reasons.
+
+* Every failing path closes by the flavor of cells that are already placed,
+  and an SLVT cell has the footprint and pins of its LVT and RVT twins. A
+  swap made in place moves no cell and no wire, so sign-off's extraction of
+  the start database stays valid and the slack judged before the round is
+  the slack that sign-off will see.
+* The grade must keep the outline, pins, pin order, keep-out, power grid and
+  clock tree of 1.0 and 1.1, which the 1.1 database holds exactly.
+* A new implementation would place 47,719 cells again and rebuild the clock
+  tree, scan chains and routing for 30 endpoints, and reopen hold, drc and
+  the drop. It stays the fallback if no swap set reaches the setup margin
+  while hold at FF keeps its own.
+
+The round follows findings F2 and F3 of the design review. Swaps are chosen on
+sign-off's extraction of the start database at SS for setup and at FF for
+hold (a Vt swap moves no wire), each trial set being timed again with
+grade/paths.tcl, and the round's result is extracted again and timed with
+eco/slack.tcl beside sign-off. Global-route figures are not used. Each swap
+is made with swapMaster on a locked cell whose nets keep their wires; only
+the nets of added, moved or re-footprinted cells lose their wires and are
+routed again. The aim is setup of at least +15 ps at SS and hold at FF no
+lower than release 1.1's +9.8 ps, choosing among the cells of every path
+under +25 ps those whose swap keeps each path through them above that hold.
+A hold buffer is added only where a needed swap leaves a short path below
+it.
+
+The grade's [frozen] table keeps the following, with the 1.1 database
+(build/flow/results/asap7/m2l/eco1/6_final.odb) as its start.
+
+==============  ==============================================================
+Key             Kept
+==============  ==============================================================
+ports, pins,    the port list, pin shapes, edges and order, die and core of
+pin_order,      1.0 and 1.1
+outline
+placement       no start cell moved or removed, since a swap keeps its place
+clock_tree      the cells, places and sinks of both trees
+logic           only swaps and sizes differ, and registers keep their names
+layers          M8 and M9 (the power mesh); M1 to M7 too if no hold buffer is
+                added, since a swap then changes no wire
+==============  ==============================================================
+
+The round's goals bound cells_resized, which counts the swaps, apart from
+nets_rerouted and cells_added, from the figures of a trial round with a
+margin stated in its record. A swap-only round is expected to reroute no net.
+
+6 SRAM Power
+============
+
+The kit's SRAM views carry their own power: internal power on every pin, 1.345
+pJ an edge on each clock pin, and 128.9 uW of cell leakage outside those
+groups. The sign-off adds the specification's figure to the view's own power,
+so releases 1.0 and 1.1 judged their drop with 89.9 mW of macro power (49.9 mW
+from the views and 40 mW added), not with the specification's 40 mW (design
+review finding F5). Their verdicts stay as recorded.
+
+The grade's limits give each macro its whole power, 6.6, 4.4 and 3.3 mW, the
+specification's figures scaled to 1.1 GHz because they are almost all clock
+power. ``make m2l_1100-views`` (grade/sram_views.py) writes a copy of each kit
+view under build/m2l_1100/sram_views with every internal-power group removed
+and the cell leakage set to 0, and then compares the copy with the kit's file,
+failing on any other difference or any power left. No kit file is committed.
+signoff/m2l_1100.toml names these views in its [[macro]] entries. The drop
+figures of Run 26: SRAM power in the drop analyses are listed in the
+following table.
+
+================================  ======  ======  ========  ========  ============  ============
+Analysis                          Corner  clk     Macros    Power     VDD drop      VSS drop
+                                          (ns)    (mW)      (mW)
+================================  ======  ======  ========  ========  ============  ============
+1.1 sign-off, kit views           TT      1.000   89.857    111.376   2.74 %        2.77 %
+1.1, specification's power        TT      1.000   40.126    61.645    1.85 %        1.79 %
+1.1, specification's power        SS      1.000   40.124    57.708    2.00 %        1.95 %
+m2l_1100 on the 1.1 layout        SS      0.909   44.136    63.437    2.20 %        2.14 %
+================================  ======  ======  ========  ========  ============  ============
+
+The grade's macro power is 44.136 mW rather than 44.0 mW, because the power
+of the nets that the macros drive (0.136 mW) is counted to the macros and is
+no view's. The grade's starting drop at SS is 2.20 % (13.9 mV) on VDD and
+2.14 % (13.5 mV) on VSS, inside the 3 % limit, and the drop of 1.1 at SS with
+the specification's power alone is about 2 %, where the analysis of run 18,
+with 89.9 mW of macro power, gave 3.10 % and 3.25 %.
+
+7 make signoff
+==============
+
+make signoff rebuilds the 1.0 database, signs it off, runs the 1.1 ECO on it
+and signs that off (Run 22: Release 1.1). The steps of 1.0 and 1.1 stay as
+they are, and the grade adds its own after them. In this preparation the
+grade's checks run outside make signoff, by the targets of grade/grade.mk
+listed in the following table.
+
+==========================  ====================================================
+Target                      Result
+==========================  ====================================================
+m2l_1100-src                the design copy at 0.909 ns
+m2l_1100-bench              lock, design, bench, coverage and mutants at 0.909 ns
+m2l_1100-bench-1000         the same bench at 1.0 ns
+m2l_1100-views              the SRAM views without power of their own
+m2l_1100-views-fault        the fault test of the view check
+m2l_1100-timing             sign-off timing of the 1.1 layout at 909 ps
+m2l_1100-paths              failing endpoints by class and the what-if swaps
+==========================  ====================================================
+
+CI runs m2l_1100-bench and m2l_1100-views-fault on every landing, beside the
+checks of the block. Once the grade is implemented, make signoff grows by the
+following steps after those of release 1.1, each as a step of its own that
+fails on its own.
+
+1. The design copy and the SRAM views (m2l_1100-src, m2l_1100-views).
+2. The grade's ECO on the 1.1 database of the same make signoff, with its
+   extracted slack before and after (eco/slack.tcl).
+3. ``signoff run signoff/m2l_1100.toml --record``, with the ECO's database,
+   netlist and GDS in [files] and its [frozen] table.
+4. The scan flush, the four-state check of the grade's copy at 0.909 ns, the
+   APB unit bench, and the target and floorplan checks on the grade's
+   database.
+5. The hand-off views into build/handoff-1.2, one corner a session, and the
+   comparison of their pins and outline with those of 1.0.
+
+The 1.0 and 1.1 steps come first and are unchanged, so a failure of the
+grade leaves their verdicts as they are. make signoff is expected to take
+about 2 h 30 min with the grade.
+
+8 Open Items
+============
+
+The project keeps one list of open items, signoff/pending, whose rows
+signoff reads for every configuration (design review finding F4). The grade
+has one row there, for the 30 endpoints that fail setup at 909 ps on the 1.1
+layout. The grade is not signed off, and the following items are open.
+
+* The ECO of section 5 and the grade's sign-off. Its figures of timing and
+  drop rest on the 1.1 layout, built for 1.0 GHz.
+* Paths and power through the macros rest on their abstract typical-only
+  views and are estimates.
+* The set-against-clear trials of test=apb place their write from one
+  measured event lag. Run at 18 clk periods from 0.5 to 1.05 ns, they met
+  their own bar of two kept and two cleared at 0.909 and 1.0 ns but not at
+  0.7, 0.875, 0.925 and 1.05 ns, and the 1.1 bench misses it at 1.05 ns too.
+* The presetn check of test=reset_min accepts a set EVENT when the last sweep
+  ended up to 140 ns before presetn's release, while the specification allows
+  20 ns. This is unchanged from 1.1.

@@ -15,7 +15,8 @@ was found by reading the status crossing as built. R14 and R15 come from a
 reading of the sign-off set-up of the first full pass (flow runs 11 to 13).
 R16 and R17 were found by the two mutants that the bench let survive. E1 to
 E15 come from two reviews of the release 1.1 change (section 3), and E16
-from its trial sign-off.
+from its trial sign-off. F1 to F5 and G1 onward come from two reviews of the
+1.1 GHz grade (section 4).
 
 2 Findings
 ==========
@@ -220,3 +221,48 @@ round (run 21). The findings are listed in the following table.
      - medium
      - The patched bench changes the bus 100 ps after that edge. The released 1.0 bench keeps the same race and passes on its own netlists.
      - sign-off gatesim of m2l_eco1 (24 of 24, run 21)
+
+4 Speed Grade m2l_1100
+======================
+
+The preparation of the 1.1 GHz grade (m2l 1.1 GHz Speed Grade Plan) was read
+twice. F1 to F5 come from a review of the grade's draft work order, its
+locked limits and the records, constraints and scripts that it names. G1 onward come
+from a reviewer who had no part in the plan and read only the requirements,
+the plan and the records and files that it names. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - test=apb predicted the pclk edge of the next STEP_COUNT delivery as int(960 x clk period / 5.0) edges later: 192 at 1.0 ns, a whole number of delivery periods, but 175 at 0.909 ns, on which no delivery lands, so the step-match checks fail a correct design.
+     - high
+     - The grade is a design copy of its own with clk at 0.909 ns. The grade's bench patch computes every time or count from the two periods (delivery edges from the observed snapshot lag, clk halves in whole ps, reset lengths and sweeps), with no check removed or loosened.
+     - make m2l_1100-bench at 0.909 ns (12 of 12, coverage, mutants 30/30 and 20/20) and make m2l_1100-bench-1000, run 25; make signoff of run 27 (1.0 and 1.1 unchanged)
+   * - F2
+     - The forced repair of run 20 read hold at FF as +19.7 ps at global route against +7.8 ps extracted, so a swap set judged at global route with +5 ps would sign off about 7 ps short.
+     - high
+     - The grade's swaps are judged on sign-off's extraction of the start database at SS and FF (a Vt swap moves no wire), each trial again with grade/paths.tcl, and the result extracted again with eco/slack.tcl. Global-route figures serve only a re-implementation.
+     - run 27 (what-if swaps on sign-off's parasitics at SS and FF); the records of the grade's ECO rounds
+   * - F3
+     - eco/round.tcl locks only cells whose master is unchanged and reroutes every net on a changed cell, so a thousand swaps would strip about 3,000 nets and change the paths they were chosen on.
+     - medium
+     - A swap within one footprint is made in place on a locked cell, and its nets keep their wires. Only nets of added, moved or re-footprinted cells are routed again. cells_resized is bounded apart from nets_rerouted.
+     - the grade's [frozen] table and goals (m2l 1.1 GHz Speed Grade Plan, section 5); the record of the grade's ECO round
+   * - F4
+     - A tb/pending beside signoff/pending stops every sign-off run and the lock check, the 1.0 and 1.1 sign-offs included.
+     - medium
+     - The project keeps one list, signoff/pending, which now holds the grade's row m2l_1100:slack:setup/func/SS.
+     - signoff lock and make signoff of run 27; the m2l_1100 bench runs of CI
+   * - F5
+     - The kit's SRAM views carry 128.9 uW of cell leakage each outside their internal-power groups, and 48.4 of their 49.9 mW are clock power, so a view stripped of its groups alone leaves 1.3 mW, and 6, 4 and 3 mW are figures at 1.0 GHz.
+     - medium
+     - grade/sram_views.py removes the internal-power groups and zeroes the leakage, and fails on any other difference from the kit's file. The grade's limits give 6.6, 4.4 and 3.3 mW. The documents now say that 1.0 and 1.1 judged their drop with 89.9 mW of macro power.
+     - make m2l_1100-views-fault (16 of 16); sign-off power of m2l_1100 (44.136 mW of macro power, 0.136 mW of it on the macros' output nets), run 26

@@ -183,7 +183,11 @@ With a design.json that has no clk entry, tests/fourstate/run.sh printed
 4 Not Checked
 =============
 
-Gate simulation, and every check past the bench, were not run for the grade.
+Every check past the bench was not run for the grade in this run. After the
+1.1 database of run 27 was built, sign-off's gate simulation of m2l_1100
+(``signoff run signoff/m2l_1100.toml --only gatesim --out
+build/signoff/m2l_1100_gatesim -j 6``) ran the grade's bench at 0.909 ns on
+the 1.1 synthesized and final netlists and passed 24 of 24.
 
 test=apb was also run at 18 clk periods from 0.5 to 1.05 ns on a scratch
 build of the grade copy. The delivery model fixed every edge in each run and

@@ -33,6 +33,10 @@ step model         python3 -m pytest -q model
 step function      signoff run signoff/m2l.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 step fourstate     bash tests/fourstate/run.sh
 
+# 1.1 GHz grade: its bench at 0.909 ns and the SRAM view check
+step grade_bench   make m2l_1100-bench
+step grade_views   make m2l_1100-views-fault
+
 # Flow through global placement
 step flow          make flow-ci
 step early         signoff run signoff/m2l.toml --early "$placed" --out build/signoff/ci_early -j 8

@@ -22,6 +22,12 @@ gave SIGNOFF PASS for m2l and m2l_eco1 and passed the project's own checks on
 both (18 of 18 steps), and `signoff run signoff/m2l_eco1.toml --release` on
 that build gave SIGNOFF PASS.
 
+**The 1.1 GHz speed grade m2l_1100 (release 1.2) is in preparation and is not
+signed off.** Its testbench is made correct at 0.909 ns, the paths that fail
+at 909 ps on the 1.1 layout are measured by class, and its drop is analysed
+with the specification's SRAM power; no path is repaired yet (section "1.1 GHz
+grade" below, and the m2l 1.1 GHz Speed Grade Plan, doc/grade.rst).
+
 ## Releases
 
 | Release | Commit | Run | Verdict |
@@ -33,7 +39,10 @@ After release 1.1, main changed only the 1.1 bench patch (a new phase of
 test=stalls, m2l Verification Record, section 4) and added review scripts. One
 `make signoff` in a clean clone of 0ad4887 (flow run 24) passed 18 of 18 steps
 with SIGNOFF PASS on m2l and m2l_eco1 and databases byte-identical to run 22's.
-The figures below hold for main as well.
+The figures below hold for main as well. Another `make signoff` at 8a31376
+(flow run 27, in a fresh build folder) again passed 18 of 18 steps with
+SIGNOFF PASS on m2l and m2l_eco1, byte-identical databases and an unchanged
+runs/signoff.csv; the grade's runs 25 to 27 start from that build.
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
@@ -67,8 +76,10 @@ working build of run 21.
 | Power, sustained workload | | 111.3 mW (macros 89.9 mW, estimate) | sign-off power |
 
 Figures that touch the SRAMs rest on the abstract fakeram and fakeregfile
-views, which have typical timing only, and on the macro power of the
-specification, so they are estimates. The sign-off drc check ran its deck on
+views, which have typical timing only, so they are estimates. The sign-off
+adds the specification's 40 mW of SRAM power to the views' own 49.9 mW, so
+its power and drop carry 89.9 mW of macro power. With the specification's
+power alone, the drop of 1.1 at TT is 1.85 % (VDD) and 1.79 % (VSS) (run 26). The sign-off drc check ran its deck on
 41 of the die's 204 windows, as it draws them.
 
 ### Release 1.1 (flow run 22)
@@ -88,6 +99,33 @@ specification, so they are estimates. The sign-off drc check ran its deck on
 | Port registers, clk and pclk | 30 ps | +22.2 ps (clk), +6.7 ps (pclk) | scripts/check_targets.tcl, run 22 |
 | Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 22 |
 | Router, incremental | ends at 0 violations | 2,155 at the first pass, 0 at the sixth | eco/round.tcl, run 22 |
+
+## 1.1 GHz grade (in preparation)
+
+The grade m2l_1100 runs clk at 909 ps with the function of 1.1 and the
+outline, pins, grid and port budgets (in ps) of 1.0. Its design copy is made
+by `make m2l_1100-src` from the 1.1 patched copy with the grade's bench and
+constraints patches (grade/), and signoff/m2l_1100.toml includes only the
+grade's locked limits. Until the grade has a layout, that configuration names
+the routed 1.1 database of make signoff. The figures so far are the following.
+
+| Item | Result | Run |
+|---|---|---|
+| Bench at 0.909 ns | 12 of 12; lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20 | `make m2l_1100-bench`, run 25 |
+| Same bench at 1.0 ns | 12 of 12 | `make m2l_1100-bench-1000`, run 25 |
+| Gate simulation at 0.909 ns, 1.1 netlists | 24 of 24 | sign-off gatesim of m2l_1100, run 25 |
+| Setup at 909 ps on the 1.1 layout, func SS | -47.7 ps, 30 of 9,409 endpoints, -409.1 ps in all | sign-off timing of m2l_1100, run 27 |
+| Setup at FF and in shift; hold | pass (+123.5 ps func FF, +279.8 ps shift SS); hold +9.8 ps at FF | run 27 |
+| Failing endpoints by class | macro to macro 3 (-34.0 ps), ports to clock-gate enables 3 (-27.4 ps), reset synchronizer to enables 9 (-47.7 ps), broadcast and addresses 0, others 15 (-6.7 ps) | grade/paths.tcl, run 27 |
+| What-if swap of the 77 cells of the failing paths to SLVT | +0.5 ps at SS, hold at FF unchanged, SLVT share 0.33 to 0.49 % | run 27 (timing only, no database) |
+| Macro power of the grade (views without power of their own) | 44.136 mW (6.6, 4.4 and 3.3 mW a macro, and 0.136 mW on their output nets) | sign-off power of m2l_1100, run 26 |
+| Drop of the grade at SS, 0.909 ns, on the 1.1 layout | VDD 2.20 % (13.9 mV), VSS 2.14 % (13.5 mV) | run 26 |
+| Drop of 1.1 with the specification's 40 mW, 1.0 GHz | TT 1.85 % / 1.79 %, SS 2.00 % / 1.95 % | run 26 |
+
+The plan is an ECO on the 1.1 database of in-place swaps to SLVT, judged on
+sign-off's extraction at SS and FF; the design review of the grade is in
+doc/design_review.rst, section 4. The grade's only open-item row is
+`m2l_1100:slack:setup/func/SS` in signoff/pending.
 
 ## Closed and open
 
@@ -118,7 +156,17 @@ Open:
   VDD 3.10 % (19.5 mV) and VSS 3.25 % (20.5 mV) against 0.63 V, over the 3 %
   limit. The drop in millivolts is nearly that of TT, and most of it lies on
   the M8 and M9 mesh between the feed points and the cells. Sign-off judges
-  the typical corner, where 1.0 passed, and that verdict stands.
+  the typical corner, where 1.0 passed, and that verdict stands. That
+  analysis carries 89.9 mW of macro power, the specification's 40 mW added
+  to the views' own 49.9 mW. With the specification's power alone, the drop
+  of release 1.1 at SS is 2.00 % on VDD and 1.95 % on VSS (run 26).
+* The 1.1 GHz grade is not signed off: 30 endpoints fail setup at 909 ps on
+  the 1.1 layout (run 27), and its ECO follows in a later order.
+* Weaknesses of the bench found at the grade's clock (run 25): the
+  set-against-clear trials of test=apb meet their own cover bar at 0.909 and
+  1.0 ns but not at some other clk periods (0.7, 0.875, 0.925, 1.05 ns), and
+  the presetn check of test=reset_min accepts a set EVENT up to 140 ns after
+  the last sweep, where the specification allows 20 ns. Both are as in 1.1.
 * The sign-off bench allows twelve runs, all used by 1.0, so the step-match
   run of 1.1 is carried inside test=apb (also runnable alone as
   +test=stepmatch). The wrap of STEP_COUNT at 2^32 is checked only by the APB
@@ -178,13 +226,17 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
 | `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0 |
 | `make eco1` | the 1.1 ECO on the 1.0 database: patched copy, synthesis, endpoint comparison, round, final report and GDS under build/flow/results/asap7/m2l/eco1 |
 | `make eco-repair-demo` | the incremental round with a forced hold repair on the 1.0 database, in build/eco_repair |
 | `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
 | `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`), then the windows they reached (a review, not a sign-off) |
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
+| `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
+| `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |
+| `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps |
+| `signoff run signoff/analysis/m2l_eco1_drop_spec_tt.toml --only power,ir --out build/signoff/m2l_eco1_drop_spec_tt` (and `_ss`) | the drop of 1.1 with the specification's SRAM power alone (an analysis) |
 | `make model` | regenerates the vectors in tests/cases/ and runs the model's tests |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow to each stage, under build/flow/ |

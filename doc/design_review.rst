@@ -266,3 +266,23 @@ the following table.
      - medium
      - grade/sram_views.py removes the internal-power groups and zeroes the leakage, and fails on any other difference from the kit's file. The grade's limits give 6.6, 4.4 and 3.3 mW. The documents now say that 1.0 and 1.1 judged their drop with 89.9 mW of macro power.
      - make m2l_1100-views-fault (16 of 16); sign-off power of m2l_1100 (44.136 mW of macro power, 0.136 mW of it on the macros' output nets), run 26
+   * - G1
+     - The plan listed signoff/m2l_1100.toml, grade/grade.mk and grade/design_copy.py as testbench files to be locked, while its own implementation steps add the database, [frozen] table, goals and make targets to the first two, so the first ECO step would break the lock or count as a change of the testbench.
+     - medium
+     - The testbench is the bench files, the two bench patches, the vectors, the SRAM models, the four-state check, the bench section of design.json and the copy rule. The configuration and grade.mk are not part of it.
+     - m2l 1.1 GHz Speed Grade Plan, section 3; signoff lock and make m2l_1100-bench once the grade's testbench is locked and its ECO configuration exists
+   * - G2
+     - The method allowed sizes and moved cells while the [frozen] table kept placement and, with no hold buffer, M1 to M7, so a round with one upsized cell would fail frozen and need a looser table afterwards.
+     - medium
+     - The method allows only in-place swaps within one footprint and hold buffers in free sites with every start cell locked, the table keeps M8 and M9, and a shortfall leads to the new implementation, not to resizes.
+     - m2l 1.1 GHz Speed Grade Plan, section 5; sign-off frozen and goals of m2l_1100 on the grade's ECO
+   * - G3
+     - The interface specification said that a snapshot comes every 15 clk cycles and that clk runs at 1.0 GHz, and the engine specification bounded every crossing at 1.0 ns, all wrong at 909 ps (16.5 clk cycles, 0.909 ns), and the plan cited port budgets from a document that does not hold them.
+     - low
+     - The m2l Interface Specification gives the delivery in ns and has a section for the grade (section 7), the engine specification names the grade's 0.909 ns bound, and the plan cites the port budgets from the m2l Integration Notes, section 8.
+     - test=apb of the grade at 0.909 ns, whose delivery model fails on a delivery that no snapshot lag gives (run 25)
+   * - G4
+     - Run 27 and the plan said that one cell on the failing paths has no SLVT twin and that every failing path ends in LVT or RVT cells, while the cell in question is SLVT already (class mix 7/6/1 on the reset paths).
+     - low
+     - Both now say that every LVT and RVT cell has a twin and that one reset-path cell is SLVT already.
+     - Run 27, sections 3 and 4

@@ -9,9 +9,11 @@ The speed grade m2l_1100 runs the core clock at 1.1 GHz (909 ps) for the
 accelerator's faster product, which takes it as a drop-in for the 1.0 GHz
 block. It has the function of release 1.1 (m2l Interface Specification,
 sections 3 and 3.1) and keeps the outline, pins, pin order, keep-out, power
-grid and bump plan of releases 1.0 and 1.1. The port budgets of the m2l
-Interface Specification stay as they are in ps, pclk stays at 200 MHz and the
-shift clock at 100 MHz. The grade is to be release 1.2. It is in preparation
+grid and bump plan of releases 1.0 and 1.1. The port budgets of the
+specification (m2l Integration Notes, section 8) stay as they are in ps, pclk
+stays at 200 MHz and the shift clock at 100 MHz. The figures of the m2l
+Interface Specification that depend on the clk period are given for the grade
+in its section 7. The grade is to be release 1.2. It is in preparation
 and is not signed off.
 
 The grade is prepared before it is implemented. Its testbench is made correct
@@ -112,9 +114,13 @@ fakeregfile_64x64.sv
 tests/fourstate/fourstate_tb.sv,        four-state check
 icg_model.sv, run.sh
 design.json (bench section)             the twelve runs
-grade/design_copy.py, grade/grade.mk    the design copy that the bench runs on
-signoff/m2l_1100.toml                   the grade's sign-off configuration
+grade/design_copy.py                    the rule that makes the copy and sets its
+                                        clock
 ======================================  ============================================
+
+The sign-off configuration signoff/m2l_1100.toml and grade/grade.mk are not
+part of the testbench, because the implementation adds the grade's database,
+[frozen] table, goals and make targets to them (design review finding G1).
 
 The figures of run 25 are listed in the following table.
 
@@ -154,8 +160,9 @@ Others (le_tready to   15     -6.7    -57.3    33     33/0/0     +31.1
 emitter data)
 =====================  =====  ======  =======  =====  =========  =========
 
-Every failing path ends in cells of the LVT or RVT flavor, and every cell but
-one has an SLVT twin of the same footprint and pins. Swapped in a what-if
+Of the 78 cells on the failing paths, 57 are LVT and 20 RVT, and each of
+these has an SLVT twin of the same footprint and pins. The one other cell, on
+the reset paths, is SLVT already. Swapped in a what-if
 timing session on sign-off's extraction, the 77 cells of the failing paths
 give +0.5 ps of setup at SS with hold at FF unchanged (+9.8 ps), and the SLVT
 share rises from 0.33 % to 0.49 % of 47,719 cells, against the 28 % of the
@@ -224,7 +231,16 @@ routed again. The aim is setup of at least +15 ps at SS and hold at FF no
 lower than release 1.1's +9.8 ps, choosing among the cells of every path
 under +25 ps those whose swap keeps each path through them above that hold.
 A hold buffer is added only where a needed swap leaves a short path below
-it.
+it, in free sites with every start cell locked. Resizes to another footprint
+and moved cells are not part of the method (design review finding G2). If the
+swaps and such hold buffers cannot reach the margins, the fallback is the new
+implementation, not a resize.
+
+The round writes into a flow variant of its own
+(build/flow/results/asap7/m2l/grade1100), never into the 1.1 results, and
+reads the grade's constraints from the design copy. The copy's
+constraints/m2l_flow.sdc sources its own m2l_func.sdc, so the round's repair
+sees the 909 ps clock.
 
 The grade's [frozen] table keeps the following, with the 1.1 database
 (build/flow/results/asap7/m2l/eco1/6_final.odb) as its start.
@@ -236,15 +252,16 @@ ports, pins,    the port list, pin shapes, edges and order, die and core of
 pin_order,      1.0 and 1.1
 outline
 placement       no start cell moved or removed, since a swap keeps its place
+                and a hold buffer goes into free sites
 clock_tree      the cells, places and sinks of both trees
-logic           only swaps and sizes differ, and registers keep their names
-layers          M8 and M9 (the power mesh); M1 to M7 too if no hold buffer is
-                added, since a swap then changes no wire
+logic           only swaps and buffers differ, and registers keep their names
+layers          M8 and M9 (the power mesh)
 ==============  ==============================================================
 
 The round's goals bound cells_resized, which counts the swaps, apart from
 nets_rerouted and cells_added, from the figures of a trial round with a
-margin stated in its record. A swap-only round is expected to reroute no net.
+margin stated in its record. A swap-only round is expected to reroute no net,
+and nets_rerouted then stays at 0.
 
 6 SRAM Power
 ============
@@ -313,7 +330,8 @@ fails on its own.
 2. The grade's ECO on the 1.1 database of the same make signoff, with its
    extracted slack before and after (eco/slack.tcl).
 3. ``signoff run signoff/m2l_1100.toml --record``, with the ECO's database,
-   netlist and GDS in [files] and its [frozen] table.
+   netlist and GDS in [files] and its [frozen] table. The release itself is
+   judged by ``--release`` on that build, as for 1.0 and 1.1.
 4. The scan flush, the four-state check of the grade's copy at 0.909 ns, the
    APB unit bench, and the target and floorplan checks on the grade's
    database.
@@ -343,3 +361,5 @@ layout. The grade is not signed off, and the following items are open.
 * The presetn check of test=reset_min accepts a set EVENT when the last sweep
   ended up to 140 ns before presetn's release, while the specification allows
   20 ns. This is unchanged from 1.1.
+* The grade's testbench is to be locked before the implementation, by the
+  order that starts it, and is not locked yet.

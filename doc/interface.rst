@@ -220,7 +220,7 @@ and neither does the first after power-up, where H has no defined value. The
 bit is set once each time the delivered count reaches the target, so a count
 that stays at the target sets it only at the delivery that brings it there.
 Outside a core reset, STEP_COUNT changes at most once in 960 clk cycles and a
-snapshot is delivered every 15 clk cycles, so no count value is skipped
+snapshot is delivered every 15 ns (15 clk cycles at 1.0 GHz), so no count value is skipped
 between two deliveries. A core reset can replace a count that has not yet been
 delivered by 0, and that count is then never delivered or matched. Each
 delivery edge compares the complete 32-bit values, with no ordering, so a
@@ -344,3 +344,29 @@ APB to an unlisted address      pslverr, read data 0
 APB write to a read-only        pslverr, no change
 register
 ==============================  ================================================
+
+7 Speed Grade m2l_1100
+======================
+
+The speed grade m2l_1100 (release 1.2, in preparation) runs clk at 1.1 GHz
+(0.909 ns) with the ports, registers and behavior of release 1.1. The figures
+that depend on the clk period are listed in the following table for both
+clocks. Everything else in this specification holds for the grade as written,
+and the port budgets (m2l Integration Notes, section 8) stay the same in ps.
+
+==============================  ======================  ======================
+Figure                          clk at 1.0 GHz          clk at 1.1 GHz
+==============================  ======================  ======================
+Snapshot delivery               every third pclk edge,  every third pclk edge,
+                                15 ns, 15 clk cycles    15 ns, 16.5 clk cycles
+Shortest time between           960 ns                  872.7 ns
+STEP_COUNT changes
+rst_n minimum length            32 clk cycles, 32 ns    32 clk cycles, 29.1 ns
+Bound of each crossing and      1.0 ns                  0.909 ns
+asynchronous reset input
+Status lag behind the core      at most 60 ns           at most 60 ns
+==============================  ======================  ======================
+
+A count still changes far less often than a snapshot is delivered, so no
+count value is skipped at either clock.
+

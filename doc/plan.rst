@@ -304,7 +304,7 @@ clk      clk     1.0 ns             10 ns         30 ps, 8 ps
 pclk     pclk    5.0 ns             10 ns         30 ps, 8 ps
 =======  ======  =================  ============  =====================
 
-Every crossing goes through a synchronizer wrapper and is bounded at 1.0 ns by
+Every crossing goes through a synchronizer wrapper and is bounded at 1.0 ns (0.909 ns in the 1.1 GHz grade) by
 set_max_delay. Core status reaches the APB registers by a toggle handshake,
 whose data register is stable while the pclk side captures it.
 

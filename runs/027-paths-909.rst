@@ -160,8 +160,9 @@ Swapping the 77 cells of the failing paths closes every class, but leaves
 +0.5 ps, at lane 2's accumulator bank (wdata_in[15]). Swapping the cells of
 every path under +25 ps gives +28.8 ps but takes the hold of u_opbuf
 fill_count[3] down to +3.5 ps at FF, through one of three swapped cells whose
-own hold slack falls under 10 ps. One cell on the failing paths has no SLVT
-twin. The swap set of the ECO must therefore be chosen cell by cell against
+own hold slack falls under 10 ps. Of the 78 cells on the failing paths, every
+LVT and RVT cell has an SLVT twin, and the one other cell, on the reset
+paths, is SLVT already. The swap set of the ECO must therefore be chosen cell by cell against
 both setup at SS and hold at FF, on sign-off's extraction. Any set of this
 size stays under 1 % SLVT, far inside the 28 % of the specification.
 

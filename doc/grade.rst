@@ -225,9 +225,8 @@ sign-off's extraction of the start database at SS for setup and at FF for
 hold (a Vt swap moves no wire), each trial set being timed again with
 grade/paths.tcl, and the round's result is extracted again and timed with
 eco/slack.tcl beside sign-off. Global-route figures are not used. Each swap
-is made with swapMaster on a locked cell whose nets keep their wires; only
-the nets of added, moved or re-footprinted cells lose their wires and are
-routed again. The aim is setup of at least +15 ps at SS and hold at FF no
+is made with swapMaster on a locked cell, and its nets keep their wires. Only
+the nets of added hold buffers lose their wires and are routed again. The aim is setup of at least +15 ps at SS and hold at FF no
 lower than release 1.1's +9.8 ps, choosing among the cells of every path
 under +25 ps those whose swap keeps each path through them above that hold.
 A hold buffer is added only where a needed swap leaves a short path below

@@ -68,7 +68,10 @@ Sign-off's own lines are the following.
    PASS  sdc          23 of 23 items passed
    figures: period_ns=0.909 setup_slack_ns=-0.047742 hold_slack_ns=0.009813 timed_endpoints=23451
 
-Only setup in func at SS fails. The worst slack of each mode and corner is
+Only setup in func at SS fails. With the row m2l_1100:slack:setup/func/SS in
+signoff/pending, the same run ends with ``SIGNOFF PARTIAL m2l_1100 ... 7
+passed; open: slack`` (build/signoff/m2l_1100_pendcheck), and a timing run of
+m2l_eco1 at the same commit is not affected by the row (8 passed). The worst slack of each mode and corner is
 listed in the following table (ps).
 
 ==========  ===========  ===========  ===========  ===========

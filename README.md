@@ -108,6 +108,9 @@ by `make m2l_1100-src` from the 1.1 patched copy with the grade's bench and
 constraints patches (grade/), and signoff/m2l_1100.toml includes only the
 grade's locked limits. Until the grade has a layout, that configuration names
 the routed 1.1 database of make signoff. The figures so far are the following.
+They come from runs 25 to 27 on the build of make signoff at 8a31376, with the
+grade's files as committed in 6f75958 (bench) and 165e651 (views, paths and
+analyses).
 
 | Item | Result | Run |
 |---|---|---|

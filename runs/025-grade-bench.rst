@@ -180,6 +180,15 @@ stopped at both periods.
 With a design.json that has no clk entry, tests/fourstate/run.sh printed
 ``FOURSTATE FAIL: no clk period in design.json`` and exited 1.
 
+A second draw of mutants on the grade's copy at 0.909 ns (``signoff run
+signoff/m2l_1100.toml --only mutants --seed 2 --out
+build/signoff/m2l_1100_mutants_seed2 -j 5``) caught 29 of 30 and 19 of 20.
+The survivors are the two of the same draw on 1.1, the lane 2 working bank's
+read enable stuck at 1 (16) and the sequencer's step start without the stall
+(91), both argued to change no output in the m2l Verification Record, section
+4. Mutant 17 of that draw is caught, as on 1.1, so the grade's patch keeps
+the strength of the 1.1 bench at its clock.
+
 4 Not Checked
 =============
 

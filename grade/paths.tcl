@@ -454,10 +454,14 @@ if {$check eq "setup"} {
   puts [format "%-18s %6s %8s %10s %8s %8s  %s" class count worst tns cells swaps "LVT/RVT/SLVT"]
   set all_cells {}
   set output_of {}
+  set class_of_cell {}
   foreach class $classes {
     set unique {}
     foreach {name output} [dict get $cells_of $class] {
       dict set output_of $name $output
+      if {![dict exists $class_of_cell $name]} {
+        dict set class_of_cell $name $class
+      }
       lappend unique $name
     }
     set unique [lsort -unique $unique]
@@ -481,11 +485,12 @@ if {$check eq "setup"} {
   }
   set all_cells [lsort -unique $all_cells]
   set cells_handle [open "$out_dir/cells_${mode}_${corner}.tsv" w]
-  puts $cells_handle [join {instance master twin output} "\t"]
+  puts $cells_handle [join {instance master twin output class} "\t"]
   foreach name $all_cells {
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
     set twin [slvt_twin $name]
-    puts $cells_handle [join [list $name $master [expr {$twin eq "" ? "-" : $twin}] [dict get $output_of $name]] "\t"]
+    puts $cells_handle [join [list $name $master [expr {$twin eq "" ? "-" : $twin}] [dict get $output_of $name] \
+                                [dict get $class_of_cell $name]] "\t"]
   }
   close $cells_handle
   set all_swaps 0

@@ -169,6 +169,18 @@ paths, is SLVT already. The swap set of the ECO must therefore be chosen cell by
 both setup at SS and hold at FF, on sign-off's extraction. Any set of this
 size stays under 1 % SLVT, far inside the 28 % of the specification.
 
+The cells of the failing paths are shown on the 1.1 layout in the following
+picture, made by ``QT_QPA_PLATFORM=offscreen M2L_IMAGE=doc/images/m2l_1100_paths.png
+openroad -no_init -exit grade/paths_image.tcl`` from the cells file of the
+setup session. The macro read-to-write cells are green (around lane 2's
+accumulator bank, x = 98 to 134 um), the port-to-gate cells yellow (near the
+hub), the reset cells cyan (spread from y = 19 to 97 um between the
+synchronizer and the lane gates) and the le_tready cells red (at the emitter on
+the east edge).
+
+.. image:: ../doc/images/m2l_1100_paths.png
+   :width: 100 %
+
 5 Not Checked
 =============
 

@@ -150,6 +150,12 @@ sign-off configuration with its frozen table and goals, the 1.1 hand-off
 views, and release 1.1 from one clean `make signoff` (run 22) with `--release`
 passing.
 
+Closed for the preparation of the 1.1 GHz grade: its locked limits, design
+copy and configuration, the testbench made correct at 0.909 ns with coverage
+and two mutant draws, the failing paths at 909 ps by class with a method for
+each, the SRAM views that carry exactly the specification's power, the three
+drop analyses, and a review of the grade's plan (F1 to F5, G1 to G4).
+
 Open:
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal

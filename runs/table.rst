@@ -265,3 +265,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 28
+     - 2026-12-24
+     - make signoff in a clean clone of 9ac51c2 after the grade's preparation: SIGNOFF PASS m2l and m2l_eco1, databases identical to run 22; the grade's steps repeat runs 25 to 27
+     - +43.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-

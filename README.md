@@ -42,7 +42,11 @@ with SIGNOFF PASS on m2l and m2l_eco1 and databases byte-identical to run 22's.
 The figures below hold for main as well. Another `make signoff` at 8a31376
 (flow run 27, in a fresh build folder) again passed 18 of 18 steps with
 SIGNOFF PASS on m2l and m2l_eco1, byte-identical databases and an unchanged
-runs/signoff.csv; the grade's runs 25 to 27 start from that build.
+runs/signoff.csv; the grade's runs 25 to 27 start from that build. After the
+grade's preparation, `make signoff` in a clean clone of 9ac51c2 (flow run 28)
+passed 18 of 18 steps with the same verdicts and byte-identical databases, and
+the grade's steps run on that build from the committed files repeated the
+figures of runs 25 to 27.
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.

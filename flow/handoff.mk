@@ -6,6 +6,8 @@ HANDOFF_RESULTS  ?= build/flow/results/asap7/m2l/base
 HANDOFF_OUT      ?= build/handoff
 HANDOFF_RUN      ?= the flow build of commit $(shell git rev-parse --short HEAD)
 HANDOFF_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+# The folder of the signed-off constraints: the grade gives its design copy's
+HANDOFF_SDC_DIR  ?= constraints
 
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb \
               HANDOFF_OUT=$(HANDOFF_OUT) \
@@ -37,12 +39,12 @@ handoff:
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/logs $(HANDOFF_OUT)/work
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/m2l.gds
-	cp constraints/m2l_func.sdc constraints/m2l_shift.sdc $(HANDOFF_OUT)/
+	cp $(HANDOFF_SDC_DIR)/m2l_func.sdc $(HANDOFF_SDC_DIR)/m2l_shift.sdc $(HANDOFF_OUT)/
 	$(call handoff_session,views,,flow/handoff_views.tcl)
-	$(call handoff_session,sdc_func_ss,HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SDC=constraints/m2l_func.sdc,flow/handoff_sdc.tcl)
-	$(call handoff_session,sdc_func_ff,HANDOFF_MODE=func HANDOFF_CORNER=ff HANDOFF_SDC=constraints/m2l_func.sdc,flow/handoff_sdc.tcl)
-	$(call handoff_session,sdc_shift_ss,HANDOFF_MODE=shift HANDOFF_CORNER=ss HANDOFF_SDC=constraints/m2l_shift.sdc,flow/handoff_sdc.tcl)
-	$(call handoff_session,sdc_shift_ff,HANDOFF_MODE=shift HANDOFF_CORNER=ff HANDOFF_SDC=constraints/m2l_shift.sdc,flow/handoff_sdc.tcl)
+	$(call handoff_session,sdc_func_ss,HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SDC_DIR)/m2l_func.sdc,flow/handoff_sdc.tcl)
+	$(call handoff_session,sdc_func_ff,HANDOFF_MODE=func HANDOFF_CORNER=ff HANDOFF_SDC=$(HANDOFF_SDC_DIR)/m2l_func.sdc,flow/handoff_sdc.tcl)
+	$(call handoff_session,sdc_shift_ss,HANDOFF_MODE=shift HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SDC_DIR)/m2l_shift.sdc,flow/handoff_sdc.tcl)
+	$(call handoff_session,sdc_shift_ff,HANDOFF_MODE=shift HANDOFF_CORNER=ff HANDOFF_SDC=$(HANDOFF_SDC_DIR)/m2l_shift.sdc,flow/handoff_sdc.tcl)
 	$(call handoff_session,model_ss,HANDOFF_CORNER=ss,flow/handoff_model.tcl)
 	$(call handoff_session,model_ff,HANDOFF_CORNER=ff,flow/handoff_model.tcl)
 	$(call handoff_session,readback,,flow/handoff_readback.tcl)

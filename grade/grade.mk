@@ -46,7 +46,7 @@ PATHS = openroad -no_splash -no_init -threads 1 -exit grade/paths.tcl
 .PHONY: m2l_1100-timing m2l_1100-paths
 
 m2l_1100-timing: m2l_1100-src m2l_1100-views
-	-signoff run signoff/m2l_1100.toml --only timing --out $(GRADE_TIMING) -j 4
+	-signoff run signoff/m2l_1100.toml -D round=$(GRADE_START) --only timing --out $(GRADE_TIMING) -j 4
 	test -f $(GRADE_TIMING)/report.json
 
 m2l_1100-paths: m2l_1100-timing
@@ -80,3 +80,59 @@ m2l_1100-paths: m2l_1100-timing
 	    { tail $(GRADE_PATHS)/swap_$${set}_FF.log; exit 1; }; \
 	done
 	grep -h -A12 'by class\|Worst\|Hold slack' $(GRADE_PATHS)/*.log | grep -v STA-1010 > $(GRADE_PATHS)/summary.txt
+
+# ----------------------------------------------------------------------------
+# The swap round (m2l 1.1 GHz Speed Grade Plan, section 5)
+# ----------------------------------------------------------------------------
+# The swaps are chosen on sign-off's timing of the start database, the routed
+# 1.1 block, at SS for setup and at FF for hold, and then made in place on
+# that database in the flow variant grade1100. The flow's final report and
+# GDS steps follow. The start is timed by the grade's configuration with its
+# round variable pointed back at the 1.1 results.
+GRADE_START   := build/flow/results/asap7/m2l/eco1
+GRADE_RESULTS := $(FLOW_WORK)/results/asap7/m2l/grade1100
+GRADE_LOGS    := $(FLOW_WORK)/logs/asap7/m2l/grade1100
+GRADE_REPORTS := $(FLOW_WORK)/reports/asap7/m2l/grade1100
+GRADE_SWAPS   := build/m2l_1100/swaps
+
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/grade/config.mk \
+             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=grade1100
+
+.PHONY: m2l_1100-swaps m2l_1100-round m2l_1100-final m2l_1100-slack m2l_1100-eco
+
+# The choice: sign-off's timing of the start, then alternating sessions
+m2l_1100-swaps: m2l_1100-timing
+	bash grade/swap_choose.sh $(GRADE_TIMING) $(GRADE_SWAPS)
+	test -f $(GRADE_SWAPS)/set.tsv
+
+# The round runs a copy of its script, because the tool reads a script as
+# it goes and an edit during a run breaks it.
+m2l_1100-round: m2l_1100-swaps
+	rm -rf $(GRADE_RESULTS) $(GRADE_LOGS) $(GRADE_REPORTS) $(FLOW_WORK)/objects/asap7/m2l/grade1100
+	mkdir -p $(GRADE_RESULTS) $(GRADE_LOGS) $(GRADE_REPORTS)
+	cp grade/eco_round.tcl $(GRADE_RESULTS)/
+	$(GRADE_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(GRADE_RESULTS)/eco_round.tcl \
+	  RUN_LOG_NAME_STEM=5_grade_round \
+	  M2L_GRADE_START=../eco1/6_final.odb M2L_GRADE_START_SDC=../eco1/6_final.sdc \
+	  M2L_GRADE_SET=$(CURDIR)/$(GRADE_SWAPS)/set.tsv
+	test -f $(GRADE_RESULTS)/5_route.odb
+
+# Final report, netlist, parasitics and GDS of the round's database
+m2l_1100-final: m2l_1100-round
+	$(GRADE_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-finish do-gds
+	test -f $(GRADE_RESULTS)/6_final.gds
+
+# The flow's own extracted slack of the start and of the result, each in a
+# session of its own, with the design copy's constraints. One extraction
+# serves both corners there, so these figures are compared only with each
+# other; the grade's aims are judged in sign-off's figures (finding H5).
+m2l_1100-slack:
+	$(GRADE_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/slack.tcl RUN_LOG_NAME_STEM=grade_slack_before \
+	  M2L_SLACK_ODB=../eco1/6_final.odb M2L_SLACK_SDC=../eco1/6_final.sdc \
+	  M2L_SLACK_LABEL="1.1 database at 909 ps" M2L_SLACK_REPORT=$(GRADE_REPORTS)/grade_slack_before.rpt
+	$(GRADE_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/slack.tcl RUN_LOG_NAME_STEM=grade_slack_after \
+	  M2L_SLACK_ODB=6_final.odb M2L_SLACK_SDC=6_final.sdc \
+	  M2L_SLACK_LABEL="grade database at 909 ps" M2L_SLACK_REPORT=$(GRADE_REPORTS)/grade_slack_after.rpt
+
+m2l_1100-eco: m2l_1100-final m2l_1100-slack

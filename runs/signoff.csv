@@ -14,6 +14,21 @@ m2l,setup_slack_ns,0.045136
 m2l,synth_cells,40439
 m2l,timed_endpoints,23276
 m2l,wire_length_um,249362
+m2l_1100,bench_cycles,38926
+m2l_1100,bench_step_cycles,974
+m2l_1100,cell_area_um2,6373.87
+m2l_1100,core_area_um2,19053
+m2l_1100,die_area_um2,19662.7
+m2l_1100,excepted_endpoints,212
+m2l_1100,exceptions,21
+m2l_1100,hold_slack_ns,0.009813
+m2l_1100,max_delays_ns,0.909
+m2l_1100,period_ns,0.909
+m2l_1100,power_mw,63.4506
+m2l_1100,setup_slack_ns,0.017271
+m2l_1100,synth_cells,40705
+m2l_1100,timed_endpoints,23451
+m2l_1100,wire_length_um,257985
 m2l_eco1,bench_cycles,38926
 m2l_eco1,bench_step_cycles,974
 m2l_eco1,cell_area_um2,6373.87

@@ -67,8 +67,40 @@ else
   names+=("eco1_checks")
 fi
 
+# Release 1.2: the grade m2l_1100 at 1.1 GHz, a swap round on the 1.1
+# database (m2l 1.1 GHz Speed Grade Plan, section 7). Each step fails on its
+# own; without the 1.1 database none can run.
+grade=build/flow/results/asap7/m2l/grade1100
+if [ -f "$eco/6_final.odb" ]; then
+  step grade_src        make m2l_1100-src
+  step grade_views      make m2l_1100-views
+  step grade_eco        make m2l_1100-eco
+  if [ -f "$grade/6_final.odb" ] && [ -f "$grade/6_final.v" ]; then
+    mkdir -p build/m2l_1100
+    cp "$grade/6_final.v" build/m2l_1100/m2l_1100.v
+    step grade_signoff   signoff run signoff/m2l_1100.toml --record --out build/signoff/m2l_1100 -j "$threads"
+    step grade_scan      bash scripts/scan_flush.sh build/m2l_1100/m2l_1100.v
+    step grade_fourstate bash build/m2l_1100/src/tests/fourstate/run.sh "$(pwd)/build/m2l_1100/m2l_1100.v"
+    step grade_unit      sh build/m2l_1100/src/tests/unit/apb/run.sh
+    step grade_targets   env M2L_TARGETS_ODB="$grade/6_final.odb" M2L_TARGETS_SDC=build/m2l_1100/src/constraints/m2l_func.sdc openroad -no_init -threads 4 -exit scripts/check_targets.tcl
+    step grade_slvt      bash tests/targets_slvt.sh "$grade/6_final.odb"
+    step grade_floorplan env M2L_CHECK_ODB="$grade/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+    step grade_handoff   make handoff HANDOFF_RESULTS="$grade" HANDOFF_OUT=build/handoff-1.2 HANDOFF_SDC_DIR=build/m2l_1100/src/constraints
+    step grade_ports     bash scripts/compare_views.sh build/handoff build/handoff-1.2
+  else
+    echo "   no grade database: its checks are not run"
+    failed=$((failed + 1))
+    names+=("grade_checks")
+  fi
+else
+  echo "   no 1.1 database: the grade's steps are not run"
+  failed=$((failed + 1))
+  names+=("grade_steps")
+fi
+
 grep -h '^SIGNOFF' build/make_signoff/signoff.log | tail -1
 grep -h '^SIGNOFF' build/make_signoff/eco1_signoff.log 2>/dev/null | tail -1
+grep -h '^SIGNOFF' build/make_signoff/grade_signoff.log 2>/dev/null | tail -1
 echo "failed steps: ${names[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -6,17 +6,22 @@ name     = "m2l_1100"
 design   = "$copy/design.json"
 patience = 4
 
-# Until the grade has a layout of its own, the database is the routed 1.1
-# block of make signoff, timed here at the grade's clock.
+# The grade's layout is the routed 1.1 block of make signoff after the swap
+# round (grade/eco_round.tcl). The netlist of synthesis stays the 1.1
+# resynthesized one, so that equivalence proves the round's netlist against
+# it; the database and GDS name the round's results through a variable of
+# their own, so that -D round=build/flow/results/asap7/m2l/eco1 times the
+# start (design review finding H3).
 [vars]
 copy    = "build/m2l_1100/src"
 views   = "build/m2l_1100/sram_views"
 results = "build/flow/results/asap7/m2l/eco1"
+round   = "build/flow/results/asap7/m2l/grade1100"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+odb   = "$round/6_final.odb"
+gds   = "$round/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -93,3 +98,32 @@ workload = "test=workload"
 # Feed points of the bump plan, as for release 1.0 (scripts/power_sources.tcl)
 sources.VDD = [["M9", 20.980, 9.265], ["M9", 69.580, 9.265], ["M9", 118.180, 9.265], ["M9", 20.980, 59.265], ["M9", 69.580, 59.265], ["M9", 118.180, 59.265], ["M9", 20.980, 109.265], ["M9", 69.580, 109.265], ["M9", 118.180, 109.265]]
 sources.VSS = [["M9", 45.280, 9.265], ["M9", 93.880, 9.265], ["M9", 147.880, 9.265], ["M9", 45.280, 59.265], ["M9", 93.880, 59.265], ["M9", 147.880, 59.265], ["M9", 45.280, 109.265], ["M9", 93.880, 109.265], ["M9", 147.880, 109.265]]
+
+# ----------------------------------------------------------------------------
+# Swap round goals
+# ----------------------------------------------------------------------------
+# From the trial round of run 29 (161 cells resized, none added, no net
+# rerouted), with 10 % on the swaps, whose choice follows the extracted
+# slack, and none on cells added or nets rerouted, since the round adds no
+# cell and runs no router.
+[[goal]]
+figure = "cells_resized"
+max    = 177
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Frozen 1.1 database
+# ----------------------------------------------------------------------------
+# A Vt swap keeps its cell's place, pins and wires, so every key of the plan
+# holds without exceptions (m2l 1.1 GHz Speed Grade Plan, section 5).
+[frozen]
+start  = "$results/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+layers = ["M8", "M9"]

@@ -13,13 +13,15 @@ grid and bump plan of releases 1.0 and 1.1. The port budgets of the
 specification (m2l Integration Notes, section 8) stay as they are in ps, pclk
 stays at 200 MHz and the shift clock at 100 MHz. The figures of the m2l
 Interface Specification that depend on the clk period are given for the grade
-in its section 7. The grade is to be release 1.2. It is in preparation
-and is not signed off.
+in its section 7. The grade is release 1.2.
 
-The grade is prepared before it is implemented. Its testbench is made correct
-at 0.909 ns and then locked, the paths that fail at 909 ps on the 1.1 layout
-are measured by class, and the drop analysis takes the specification's SRAM
-power at the faster clock. No path is repaired and no layout is built yet.
+The grade was prepared before it was implemented. Its testbench was made
+correct at 0.909 ns and then locked, the paths that fail at 909 ps on the 1.1
+layout were measured by class, and the drop analysis takes the
+specification's SRAM power at the faster clock. The grade was then
+implemented as a round of 161 in-place Vt swaps on the routed 1.1 database
+(Run 29: The grade's swap round) and is built and signed off by make signoff
+(section 7).
 
 The limits of the grade differ from those of the 1.0 GHz block as listed in
 the following table. Everything else is the same.
@@ -231,9 +233,57 @@ lower than release 1.1's +9.8 ps, choosing among the cells of every path
 under +25 ps those whose swap keeps each path through them above that hold.
 A hold buffer is added only where a needed swap leaves a short path below
 it, in free sites with every start cell locked. Resizes to another footprint
-and moved cells are not part of the method (design review finding G2). If the
-swaps and such hold buffers cannot reach the margins, the fallback is the new
-implementation, not a resize.
+and moved cells are not part of the first round (design review finding G2).
+A hold buffer's nets are routed again, and the router then also moves
+neighbouring nets and clock trunks, so such a second round is judged on a
+fresh sign-off extraction of every path through a swapped cell, with the clk
+spread and insertion compared with 1.1 and nets_rerouted bounded with the
+neighbours counted (finding H4).
+
+If the swaps and hold buffers cannot reach the margins, a second attempt also
+resizes within the cell family and adds buffers, judged the same way. Its
+[frozen] table takes its except entries from the cells that the frozen check
+shows moved, with a goal on cells_moved. A third attempt is a new
+implementation of the 1.1 netlist on the same floorplan (macro places, pins,
+keep-out, grid and bump plan). Its table keeps ports, pins, pin_order, outline
+and M8 and M9 only, since the drop-in needs no 1.1 placement or clock tree.
+It is judged at global route on its own paths, and at FF hold on sign-off's
+extraction after routing (finding H1). The RTL does not change for the grade,
+because the copy rule is locked with the testbench (finding H2).
+
+5.1 Round as Implemented
+------------------------
+
+The choice is made by grade/swap_choose.sh in alternating openroad sessions
+of grade/swap_choose.tcl on sign-off's timing of the start database. A setup
+session at SS in func swaps every LVT or RVT combinational cell on the worst
+path of each endpoint under +25 ps and times again until none is left.
+Registers, latches and clock gates keep their flavor, since they are clock
+tree sinks. Hold sessions at FF in func and shift then find endpoints under
++12 ps on paths through swapped cells. One swap on such a path is taken back
+at a time, the one that alone clears +12 ps with the least gain, or else the
+one with the largest gain, and is excluded from later setup sessions. The
++12 ps bound lies 2.2 ps above the +9.8 ps of release 1.1, so no swap takes a
+path down to that figure.
+
+grade/eco_round.tcl makes the swaps in the flow variant grade1100 with
+swapMaster on locked cells, and fails on any difference from the start other
+than the listed masters, wires included. The results of the round are listed
+in the following table (Run 29).
+
+=========================================  ================================
+Aim                                        Result
+=========================================  ================================
+Setup at SS in func of at least +15 ps     +17.3 ps (161 swaps)
+Hold at FF no lower than +9.8 ps           +9.8 ps, at the 1.1 endpoint
+No broadcast or address path under +25 ps  none under +120 ps
+SLVT share well inside 28 %                0.7 % (317 of 47,719 cells)
+Nets rerouted                              0
+=========================================  ================================
+
+The grade's worst endpoint is the operator buffer's data gate enable at
++17.3 ps. Two cells of its path were left in their flavor, because their
+swap would take the fill count's hold at FF to +10.4 ps or below.
 
 The round writes into a flow variant of its own
 (build/flow/results/asap7/m2l/grade1100), never into the 1.1 results, and
@@ -258,9 +308,13 @@ layers          M8 and M9 (the power mesh)
 ==============  ==============================================================
 
 The round's goals bound cells_resized, which counts the swaps, apart from
-nets_rerouted and cells_added, from the figures of a trial round with a
-margin stated in its record. A swap-only round is expected to reroute no net,
-and nets_rerouted then stays at 0.
+nets_rerouted and cells_added, from the figures of the trial round of Run 29
+(161, 0 and 0): cells_resized at most 177, with 10 % for a choice that
+follows the extracted slack, and cells_added and nets_rerouted at most 0,
+since the round adds no cell and runs no router. files.synth stays the 1.1
+resynthesized netlist, so that equivalence proves the round's netlist against
+it, and files.odb and files.gds name the round's results through a variable
+of their own, so that the start can be timed with -D (finding H3).
 
 6 SRAM Power
 ============
@@ -303,62 +357,54 @@ with 89.9 mW of macro power, gave 3.10 % and 3.25 %.
 ==============
 
 make signoff rebuilds the 1.0 database, signs it off, runs the 1.1 ECO on it
-and signs that off (Run 22: Release 1.1). The steps of 1.0 and 1.1 stay as
-they are, and the grade adds its own after them. In this preparation the
-grade's checks run outside make signoff, by the targets of grade/grade.mk
-listed in the following table.
+and signs that off (Run 22: Release 1.1). The steps of 1.0 and 1.1 come first
+and are unchanged, so a failure of the grade leaves their verdicts as they
+are. The grade's steps follow, each a step of its own that fails on its own,
+as listed in the following table.
 
-==========================  ====================================================
-Target                      Result
-==========================  ====================================================
-m2l_1100-src                the design copy at 0.909 ns
-m2l_1100-bench              lock, design, bench, coverage and mutants at 0.909 ns
-m2l_1100-bench-1000         the same bench at 1.0 ns
-m2l_1100-views              the SRAM views without power of their own
-m2l_1100-views-fault        the fault test of the view check
-m2l_1100-timing             sign-off timing of the 1.1 layout at 909 ps
-m2l_1100-paths              failing endpoints by class and the what-if swaps
-==========================  ====================================================
+=================  ===========================================================
+Step               Command
+=================  ===========================================================
+grade_src          make m2l_1100-src, the design copy at 0.909 ns
+grade_views        make m2l_1100-views, the SRAM views without power
+grade_eco          make m2l_1100-eco: sign-off timing of the start, the choice
+                   of swaps, the round, the final report and GDS, and
+                   eco/slack.tcl before and after
+grade_signoff      signoff run signoff/m2l_1100.toml --record
+grade_scan         scripts/scan_flush.sh on the grade's netlist
+grade_fourstate    the copy's four-state check at 0.909 ns
+grade_unit         the copy's APB unit bench
+grade_targets      scripts/check_targets.tcl with the copy's constraints
+grade_slvt         tests/targets_slvt.sh on the grade's database
+grade_floorplan    scripts/check_floorplan.tcl on the grade's database
+grade_handoff      make handoff into build/handoff-1.2 with the copy's
+                   constraints, one corner a session
+grade_ports        scripts/compare_views.sh against the views of 1.0
+=================  ===========================================================
 
-CI runs m2l_1100-bench and m2l_1100-views-fault on every landing, beside the
-checks of the block. Once the grade is implemented, make signoff grows by the
-following steps after those of release 1.1, each as a step of its own that
-fails on its own.
-
-1. The design copy and the SRAM views (m2l_1100-src, m2l_1100-views).
-2. The grade's ECO on the 1.1 database of the same make signoff, with its
-   extracted slack before and after (eco/slack.tcl).
-3. ``signoff run signoff/m2l_1100.toml --record``, with the ECO's database,
-   netlist and GDS in [files] and its [frozen] table. The release itself is
-   judged by ``--release`` on that build, as for 1.0 and 1.1.
-4. The scan flush, the four-state check of the grade's copy at 0.909 ns, the
-   APB unit bench, and the target and floorplan checks on the grade's
-   database.
-5. The hand-off views into build/handoff-1.2, one corner a session, and the
-   comparison of their pins and outline with those of 1.0.
-
-The 1.0 and 1.1 steps come first and are unchanged, so a failure of the
-grade leaves their verdicts as they are. make signoff is expected to take
-about 2 h 30 min with the grade.
+The release itself is judged by ``--release`` on that build, as for 1.0 and
+1.1. CI runs make m2l_1100-bench and make m2l_1100-views-fault on every
+landing. The targets of grade/grade.mk outside make signoff are
+m2l_1100-bench-1000 (the bench at 1.0 ns), m2l_1100-paths (the endpoints of a
+timing run by class, with what-if swaps) and m2l_1100-images (the pictures of
+the grade's layout and its swapped cells).
 
 8 Open Items
 ============
 
 The project keeps one list of open items, signoff/pending, whose rows
-signoff reads for every configuration (design review finding F4). The grade
-has one row there, for the 30 endpoints that fail setup at 909 ps on the 1.1
-layout. The grade is not signed off, and the following items are open.
+signoff reads for every configuration (design review finding F4). The
+grade's row left it with the round of Run 29. The following items are open.
 
-* The ECO of section 5 and the grade's sign-off. Its figures of timing and
-  drop rest on the 1.1 layout, built for 1.0 GHz.
 * Paths and power through the macros rest on their abstract typical-only
-  views and are estimates.
+  views and are estimates. The macro class is at +28.8 ps.
 * The set-against-clear trials of test=apb place their write from one
   measured event lag. Run at 18 clk periods from 0.5 to 1.05 ns, they met
   their own bar of two kept and two cleared at 0.909 and 1.0 ns but not at
   0.7, 0.875, 0.925 and 1.05 ns, and the 1.1 bench misses it at 1.05 ns too.
+  The bench is locked with this weakness.
 * The presetn check of test=reset_min accepts a set EVENT when the last sweep
   ended up to 140 ns before presetn's release, while the specification allows
-  20 ns. This is unchanged from 1.1.
-* The grade's testbench is to be locked before the implementation, by the
-  order that starts it, and is not locked yet.
+  20 ns. This is unchanged from 1.1 and locked with the bench.
+* The hand-off views of the grade were checked for port agreement with those
+  of 1.0 but have not been used in a chip-level run.

@@ -5,12 +5,17 @@
 # Run from the project root; the GUI opens off screen for the picture:
 #   QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
 # M2L_IMAGE_STAGE=routed draws the final database instead of the placed one.
+# M2L_IMAGE_ODB and M2L_IMAGE name another database and picture.
 if {[info exists ::env(M2L_IMAGE_STAGE)] && $::env(M2L_IMAGE_STAGE) eq "routed"} {
   set odb_file   build/flow/results/asap7/m2l/base/6_final.odb
   set image_file [file normalize build/flow/m2l_routed.png]
 } else {
   set odb_file   build/flow/results/asap7/m2l/base/3_5_place_dp.odb
   set image_file [file normalize build/flow/m2l_placed.png]
+}
+if {[info exists ::env(M2L_IMAGE_ODB)] && $::env(M2L_IMAGE_ODB) ne ""} {
+  set odb_file $::env(M2L_IMAGE_ODB)
+  set image_file [file normalize $::env(M2L_IMAGE)]
 }
 
 proc draw_layout {image_file} {

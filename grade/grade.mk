@@ -136,3 +136,25 @@ m2l_1100-slack:
 	  M2L_SLACK_LABEL="grade database at 909 ps" M2L_SLACK_REPORT=$(GRADE_REPORTS)/grade_slack_after.rpt
 
 m2l_1100-eco: m2l_1100-final m2l_1100-slack
+
+# ----------------------------------------------------------------------------
+# Pictures of the grade's layout
+# ----------------------------------------------------------------------------
+# The routed grade by lane, and its swapped cells by the class of the start's
+# path through them (grade/swap_classes.py on a paths session under +60 ps).
+GRADE_CLASSED := $(GRADE_PATHS)/start_60
+
+.PHONY: m2l_1100-images
+
+m2l_1100-images:
+	test -f $(GRADE_SWAPS)/set.tsv
+	M2L_PATHS_SIGNOFF=$(GRADE_TIMING) M2L_PATHS_BELOW_PS=60 M2L_PATHS_OUT=$(GRADE_CLASSED) \
+	  $(PATHS) > $(GRADE_PATHS)/start_60.log 2>&1 || { tail $(GRADE_PATHS)/start_60.log; exit 1; }
+	$(PYTHON) grade/swap_classes.py $(GRADE_SWAPS)/set.tsv $(GRADE_CLASSED)/cells_func_SS.tsv \
+	  --out $(GRADE_SWAPS)/set_classes.tsv | tee $(GRADE_SWAPS)/classes.txt
+	QT_QPA_PLATFORM=offscreen M2L_IMAGE_ODB=$(GRADE_RESULTS)/6_final.odb M2L_IMAGE=build/m2l_1100/m2l_1100_routed.png \
+	  openroad -no_init -exit flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen M2L_IMAGE_ODB=$(GRADE_RESULTS)/6_final.odb M2L_PATHS_CELLS=$(GRADE_SWAPS)/set_classes.tsv \
+	  M2L_IMAGE=build/m2l_1100/m2l_1100_swaps.png openroad -no_init -exit grade/paths_image.tcl
+	convert build/m2l_1100/m2l_1100_routed.png -resize 640x -colors 256 doc/images/m2l_1100_routed.png
+	cp build/m2l_1100/m2l_1100_swaps.png doc/images/m2l_1100_swaps.png

@@ -133,6 +133,20 @@ foreach {name master twin} $swaps {
 }
 note "swapped $swapped cells to SLVT ([dict get [dict merge {L 0 R 0} $by_flavor] L] from LVT, [dict get [dict merge {L 0 R 0} $by_flavor] R] from RVT)"
 
+# Deliberate damage for tests/grade_round_fault.sh only: move one cell by a
+# site, or strip one net's wire, so that the checks below are seen to fail.
+if {[info exists ::env(M2L_GRADE_TEST_FAULT)] && $::env(M2L_GRADE_TEST_FAULT) ne ""} {
+  lassign [split $::env(M2L_GRADE_TEST_FAULT) :] kind target
+  note "test fault $kind on $target"
+  if {$kind eq "move"} {
+    set inst [$block findInst $target]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 54}] $y
+  } elseif {$kind eq "wire"} {
+    odb::dbWire_destroy [[$block findNet $target] getWire]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Nothing else changed
 # ----------------------------------------------------------------------------

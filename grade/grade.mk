@@ -158,3 +158,10 @@ m2l_1100-images:
 	  M2L_IMAGE=build/m2l_1100/m2l_1100_swaps.png openroad -no_init -exit grade/paths_image.tcl
 	convert build/m2l_1100/m2l_1100_routed.png -resize 640x -colors 256 doc/images/m2l_1100_routed.png
 	cp build/m2l_1100/m2l_1100_swaps.png doc/images/m2l_1100_swaps.png
+
+# The choice, the classes and the round fail on bad inputs (on a build of
+# make signoff, after m2l_1100-eco)
+.PHONY: m2l_1100-round-fault
+
+m2l_1100-round-fault:
+	bash tests/grade_round_fault.sh

@@ -151,6 +151,15 @@ SLVT fails), the floorplan check, and the hand-off views into
 build/handoff-1.2 with their pins and outline equal to those of 1.0 (521
 pins). All passed.
 
+The checks of the choice and the round were seen to fail on bad inputs
+(tests/grade_round_fault.sh, make m2l_1100-round-fault, 8 of 8 cases as
+expected): swap_choose.tcl refuses a register in its start set,
+swap_classes.py a swapped cell that no path names, and eco_round.tcl an
+unknown cell, a start master other than the listed one and a twin of another
+footprint, and it sees a cell moved by one site and a net whose wire was
+stripped (both by a test-only setting, M2L_GRADE_TEST_FAULT). The chosen set
+passes the round there.
+
 4 Open
 ======
 

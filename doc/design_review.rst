@@ -293,22 +293,22 @@ it was started. The findings are listed in the following table.
      - The fallback attempts could not pass the swap ECO's [frozen] table. A new implementation places every cell and builds a new clock tree, so placement and clock_tree fail on every cell, and a cell given another footprint in place matches no placement change, so an except entry naming it names nothing.
      - high
      - The second attempt (sizes and buffers) takes its except entries from the cells that the frozen check shows moved and bounds cells_moved. The third (a new implementation on the same floorplan) keeps ports, pins, pin_order, outline and M8 and M9 only, is judged at global route on its own paths and at FF hold on sign-off's extraction after routing.
-     - m2l 1.1 GHz Speed Grade Plan, section 5. The first attempt met the aims, so only its table was run: sign-off frozen of m2l_1100, 9 of 9 kept with no exception (run 29). The tables of attempts 2 and 3 were not run.
+     - m2l 1.1 GHz Speed Grade Plan, section 5. The first attempt met the aims, so only its table was run: sign-off frozen of m2l_1100, 9 of 9 kept with no exception (runs 29 and 31). The tables of attempts 2 and 3 were not run.
    * - H2
      - grade/design_copy.py, locked with the testbench, applies exactly the two patches of 1.1 and the grade's two, so an RTL patch of the grade could only come in by changing a locked file, by hiding RTL in the constraint patch, or by changing eco/rtl.patch and with it release 1.1.
      - medium
      - The RTL does not change for the grade. A path that no layout closes is listed with the report that shows it, for a later order with a new lock.
-     - signoff lock (LOCK PASS, 41 files); the 1.1 rebuild of make signoff, byte-identical to run 22 (to be shown by the release run)
+     - signoff lock (LOCK PASS, 41 files); make signoff of run 31 rebuilt 1.1 byte-identical to run 22
    * - H3
      - With synth, odb and gds of m2l_1100 taken from one results folder moved to the round's, synth names a netlist that the round never writes, or the round's own netlist, which equivalence would prove against itself, and the start database can no longer be timed.
      - medium
      - files.synth stays the 1.1 resynthesized netlist. files.odb and files.gds name the round's results through the variable round, and make m2l_1100-timing times the start with -D round pointing at the 1.1 results.
-     - sign-off equiv and rtl of m2l_1100 on the round's netlist against the 1.1 netlist, pass (run 29); the start's timing in make m2l_1100-eco
+     - sign-off equiv and rtl of m2l_1100 on the round's netlist against the 1.1 netlist, pass (runs 29 and 31); the start's timing in make m2l_1100-eco
    * - H4
      - One hold buffer makes the round run detailed routing, which also moves neighbouring nets and clock trunks. The wires that the swaps were chosen on then change, and clock_tree, which compares cells, places and sinks, does not see a changed latency, while 1.1 sits at +9.8 ps of hold at FF.
      - medium
      - The first round only swaps and runs no router. Hold buffers come only in a second round, judged on a fresh sign-off extraction of every path through a swapped cell, with the clk spread and insertion compared with 1.1 and nets_rerouted bounded with the neighbours counted.
-     - grade/eco_round.tcl compares every net's pins and wire with the start and fails on a difference; goal nets_rerouted at most 0, measured 0; clk spread 49.9 ps and insertion 295.9 ps equal to 1.1 (run 29). No second round was needed.
+     - grade/eco_round.tcl compares every net's pins and wire with the start and fails on a difference; goal nets_rerouted at most 0, measured 0; clk spread 49.9 ps and insertion 295.9 ps equal to 1.1 (runs 29 and 31). No second round was needed.
    * - H5
      - eco/slack.tcl reads the unchanged 1.1 database at +8.4 ps of hold at FF (one extraction for both corners) where sign-off reads +9.8 ps, and takes the 1.0 ns constraints unless told otherwise, so a +9.8 ps aim judged there fails before any change, and its figures before the round show 1.1 passing at 909 ps.
      - low

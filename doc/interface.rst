@@ -348,8 +348,8 @@ register
 7 Speed Grade m2l_1100
 ======================
 
-The speed grade m2l_1100 (release 1.2, in preparation) runs clk at 1.1 GHz
-(0.909 ns) with the ports, registers and behavior of release 1.1. The figures
+The speed grade m2l_1100 (release 1.2) runs clk at 1.1 GHz (0.909 ns) with
+the ports, registers and behavior of release 1.1. The figures
 that depend on the clk period are listed in the following table for both
 clocks. Everything else in this specification holds for the grade as written,
 and the port budgets (m2l Integration Notes, section 8) stay the same in ps.
@@ -365,6 +365,8 @@ rst_n minimum length            32 clk cycles, 32 ns    32 clk cycles, 29.1 ns
 Bound of each crossing and      1.0 ns                  0.909 ns
 asynchronous reset input
 Status lag behind the core      at most 60 ns           at most 60 ns
+Offset step, sustained          974 clk cycles,         974 clk cycles,
+workload (sign-off bench)       974 ns                  885.4 ns
 ==============================  ======================  ======================
 
 A count still changes far less often than a snapshot is delivered, so no

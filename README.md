@@ -14,7 +14,7 @@ The picture is the routed block of flow run 16: operator SRAMs at the west
 edge, the four lanes' bank pairs around the hub, and the keep-out in the
 northeast corner.
 
-**Releases 1.0 and 1.1 are signed off.** Release 1.1 adds a step-count match
+**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.1 adds a step-count match
 interrupt (STEP_TARGET at 0x018 and EVENT.STEP_MATCH, m2l Interface
 Specification, section 3.1) as an ECO on the routed database of 1.0. One `make
 signoff` in a clean checkout of e50f5e5 (flow run 22) rebuilt 1.0 and the ECO,
@@ -22,11 +22,22 @@ gave SIGNOFF PASS for m2l and m2l_eco1 and passed the project's own checks on
 both (18 of 18 steps), and `signoff run signoff/m2l_eco1.toml --release` on
 that build gave SIGNOFF PASS.
 
-**The 1.1 GHz speed grade m2l_1100 (release 1.2) is in preparation and is not
-signed off.** Its testbench is made correct at 0.909 ns, the paths that fail
-at 909 ps on the 1.1 layout are measured by class, and its drop is analysed
-with the specification's SRAM power; no path is repaired yet (section "1.1 GHz
-grade" below, and the m2l 1.1 GHz Speed Grade Plan, doc/grade.rst).
+**Release 1.2 is the 1.1 GHz speed grade m2l_1100**: the function of 1.1 with
+clk at 909 ps, made by a round of 161 in-place Vt swaps on the routed 1.1
+database, with no cell moved and no wire changed (m2l 1.1 GHz Speed Grade
+Plan, doc/grade.rst). One `make signoff` in a clean clone of cc6d998 (flow
+run 31) rebuilt 1.0 and 1.1 byte-identical to run 22, then the grade, and gave
+SIGNOFF PASS for m2l, m2l_eco1 and m2l_1100 with the project's own checks
+passing on all three (30 of 30 steps); `signoff run signoff/m2l_1100.toml
+--release` on that build gave SIGNOFF PASS (run 32).
+
+![Routed m2l_1100 block](doc/images/m2l_1100_routed.png)
+
+The picture is the routed grade of run 29, equal to 1.1 in every shape but
+the 161 swapped cells' Vt layers. The picture of those cells by the class of
+the path through them is doc/images/m2l_1100_swaps.png, beside
+doc/images/m2l_1100_paths.png of the 30 endpoints that failed at 909 ps before
+the round (run 27).
 
 ## Releases
 
@@ -34,6 +45,7 @@ grade" below, and the m2l 1.1 GHz Speed Grade Plan, doc/grade.rst).
 |---|---|---|---|
 | 1.0 | 9afcd9e (design files equal to 915c9ed) | flow run 16 (make signoff in a clean checkout of 915c9ed), repeated by run 17 at 9afcd9e | SIGNOFF PASS m2l, `--release` PASS (29 passed) |
 | 1.1 | e50f5e5 | flow run 22 (make signoff in a clean checkout of e50f5e5), the same databases as the working build of run 21 | SIGNOFF PASS m2l and m2l_eco1, `--release` PASS on m2l_eco1 (30 passed) |
+| 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 
 After release 1.1, main changed only the 1.1 bench patch (a new phase of
 test=stalls, m2l Verification Record, section 4) and added review scripts. One
@@ -104,35 +116,42 @@ power alone, the drop of 1.1 at TT is 1.85 % (VDD) and 1.79 % (VSS) (run 26). Th
 | Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 22 |
 | Router, incremental | ends at 0 violations | 2,155 at the first pass, 0 at the sixth | eco/round.tcl, run 22 |
 
-## 1.1 GHz grade (in preparation)
+### Release 1.2, grade m2l_1100 (flow run 31)
 
-The grade m2l_1100 runs clk at 909 ps with the function of 1.1 and the
-outline, pins, grid and port budgets (in ps) of 1.0. Its design copy is made
-by `make m2l_1100-src` from the 1.1 patched copy with the grade's bench and
-constraints patches (grade/), and signoff/m2l_1100.toml includes only the
-grade's locked limits. Until the grade has a layout, that configuration names
-the routed 1.1 database of make signoff. The figures so far are the following.
-They come from runs 25 to 27 on the build of make signoff at 8a31376, with the
-grade's files as committed in 6f75958 (bench) and 165e651 (views, paths and
-analyses).
+The grade's limits are those of 1.0 with clk at 909 ps, every crossing bound
+at 0.909 ns, and power and drop judged at SS with the specification's SRAM
+power scaled to 1.1 GHz (6.6, 4.4 and 3.3 mW a macro, the views carrying no
+power of their own). Its figures are listed below; they equal those of the
+working build of run 29.
 
-| Item | Result | Run |
-|---|---|---|
-| Bench at 0.909 ns | 12 of 12; lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20 | `make m2l_1100-bench`, run 25 |
-| Same bench at 1.0 ns | 12 of 12 | `make m2l_1100-bench-1000`, run 25 |
-| Gate simulation at 0.909 ns, 1.1 netlists | 24 of 24 | sign-off gatesim of m2l_1100, run 25 |
-| Setup at 909 ps on the 1.1 layout, func SS | -47.7 ps, 30 of 9,409 endpoints, -409.1 ps in all | sign-off timing of m2l_1100, run 27 |
-| Setup at FF and in shift; hold | pass (+123.5 ps func FF, +279.8 ps shift SS); hold +9.8 ps at FF | run 27 |
-| Failing endpoints by class | macro to macro 3 (-34.0 ps), ports to clock-gate enables 3 (-27.4 ps), reset synchronizer to enables 9 (-47.7 ps), broadcast and addresses 0, others 15 (-6.7 ps) | grade/paths.tcl, run 27 |
-| What-if swap of the 77 cells of the failing paths to SLVT | +0.5 ps at SS, hold at FF unchanged, SLVT share 0.33 to 0.49 % | run 27 (timing only, no database) |
-| Macro power of the grade (views without power of their own) | 44.136 mW (6.6, 4.4 and 3.3 mW a macro, and 0.136 mW on their output nets) | sign-off power of m2l_1100, run 26 |
-| Drop of the grade at SS, 0.909 ns, on the 1.1 layout | VDD 2.20 % (13.9 mV), VSS 2.14 % (13.5 mV) | run 26 |
-| Drop of 1.1 with the specification's 40 mW, 1.0 GHz | TT 1.85 % / 1.79 %, SS 2.00 % / 1.95 % | run 26 |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack; aim +15 ps in func | +17.3 ps (func), +279.8 ps (shift) | sign-off slack of m2l_1100, run 31 |
+| Setup at FF, func and shift | no negative slack | +132.7 ps (func), +600.9 ps (shift) | sign-off slack, run 31 |
+| Hold at SS and FF, func and shift | no negative slack; aim no lower than 1.1's +9.8 ps at FF | +38.3 ps (SS), +9.8 ps (FF), in both modes | sign-off slack, run 31 |
+| Static IR drop at SS, each rail | at most 3 % | VDD 2.20 % (13.9 mV), VSS 2.14 % (13.5 mV) | sign-off ir, run 31 |
+| Power at SS, sustained workload | | 63.45 mW (macros 44.14 mW, estimate; leakage 0.34 mW) | sign-off power, run 31 |
+| SLVT share | at most 28 % of cells | 0.7 % (317 of 47,719) | scripts/check_targets.tcl and tests/targets_slvt.sh, run 31 |
+| Placed cells | about 50,000 | 47,719 (40,705 synthesized) | sign-off placement and size, run 31 |
+| Offset step, sustained workload | at most 1,050 cycles | 974 cycles, 885.4 ns at 909 ps | sign-off bench, `test=workload`, run 31 |
+| Broadcast and bank address paths | none under +25 ps | none under +120 ps | grade/paths.tcl, run 29 |
+| Frozen 1.1 database | ports, pins, pin order, outline, placement, clock tree, logic, M8 and M9 kept | pass, no exception | sign-off frozen, run 31 |
+| cells_resized, cells_added, nets_rerouted | at most 177 (trial 161 + 10 %), 0, 0 | 161, 0, 0 | sign-off goals, run 31 |
+| Port registers, clk and pclk | 30 ps | +22.2 ps (clk), +6.7 ps (pclk) | scripts/check_targets.tcl, run 31 |
+| clk spread and insertion | as 1.1 | 49.9 ps, 295.9 ps latest (equal to 1.1) | scripts/check_targets.tcl, run 31 |
+| Equivalence with 1.1, RTL comparison | pass | pass | sign-off equiv and rtl, run 31 |
+| Bench at 0.909 ns, coverage, mutants, gate simulation | pass | 12 runs; lines 99.9 %, branches 99.6 %; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 31 |
+| Scan, four-state at 0.909 ns, APB unit bench | pass | 17 chains; 3 reset orders; 71 deliveries | make signoff steps, run 31 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 31 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 31 |
 
-The plan is an ECO on the 1.1 database of in-place swaps to SLVT, judged on
-sign-off's extraction at SS and FF; the design review of the grade is in
-doc/design_review.rst, section 4. The grade's only open-item row is
-`m2l_1100:slack:setup/func/SS` in signoff/pending.
+Before the round, 30 endpoints failed setup at 909 ps on the 1.1 layout
+(-47.7 ps, run 27). The swaps took the reset synchronizer class from -47.7
+to +87.7 ps, the macro read-modify-write class from -34.0 to +28.8 ps (an
+estimate on typical-only views), the port to clock-gate class from -27.4 to
++17.3 ps and the rest from -6.7 to +38.1 ps (run 29). The grade's worst
+endpoint is the operator buffer's data gate enable at +17.3 ps, where two
+cells stay in their flavor to keep the fill count's hold at FF.
 
 ## Closed and open
 
@@ -160,6 +179,15 @@ and two mutant draws, the failing paths at 909 ps by class with a method for
 each, the SRAM views that carry exactly the specification's power, the three
 drop analyses, and a review of the grade's plan (F1 to F5, G1 to G4).
 
+Closed for release 1.2: the grade's testbench locked with its locked limits,
+a review of the implementation order (H1 to H5), the choice of swaps on
+sign-off's extraction at SS and FF and the round on the 1.1 database
+(grade/swap_choose.sh, grade/eco_round.tcl) with their fault test, the
+grade's sign-off configuration with its frozen table and goals, the grade's
+steps in make signoff with its hand-off views in build/handoff-1.2, and
+release 1.2 from one clean `make signoff` (run 31) with `--release` passing
+(run 32).
+
 Open:
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
@@ -173,9 +201,13 @@ Open:
   analysis carries 89.9 mW of macro power, the specification's 40 mW added
   to the views' own 49.9 mW. With the specification's power alone, the drop
   of release 1.1 at SS is 2.00 % on VDD and 1.95 % on VSS (run 26).
-* The 1.1 GHz grade is not signed off: 30 endpoints fail setup at 909 ps on
-  the 1.1 layout (run 27), and its ECO follows in a later order.
-* Weaknesses of the bench found at the grade's clock (run 25): the
+* The grade's paths through the macros rest on typical-only views with
+  derates and are estimates; its macro class is at +28.8 ps. Its worst
+  endpoint, the operator buffer's data gate enable, is at +17.3 ps, 2.3 ps
+  over the aim; a hold buffer on the fill-count branch would let two more
+  cells take SLVT, and was not needed.
+* Weaknesses of the bench found at the grade's clock (run 25), locked in with
+  the grade's testbench: the
   set-against-clear trials of test=apb meet their own cover bar at 0.909 and
   1.0 ns but not at some other clk periods (0.7, 0.875, 0.925, 1.05 ns), and
   the presetn check of test=reset_min accepts a set EVENT up to 140 ns after
@@ -195,8 +227,8 @@ Open:
   output: the sequencer's step start without the stall (proof undecided after
   25 minutes) and a bank read enable held at 1 (its key step proved). A third
   survivor now fails a new phase of test=stalls in the 1.1 bench patch.
-* The hand-off views were checked for port agreement and read back into
-  OpenROAD, but have not been used in a chip-level run.
+* The hand-off views of 1.0, 1.1 and 1.2 were checked for port agreement and
+  read back into OpenROAD, but have not been used in a chip-level run.
 
 ## Release
 
@@ -226,9 +258,27 @@ PASS  record       17 of 17 items passed, 0 s
 SIGNOFF PASS m2l_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
+Release 1.2 is commit cc6d998. One `make signoff` in a clean clone of it,
+with build/ linked to an empty folder and an empty HOME (flow run 31), rebuilt
+1.0 and 1.1 byte-identical to run 22, then the grade with the same swap set
+and database figures as the working build of run 29, and passed 30 of 30
+steps. `signoff run signoff/m2l_1100.toml --release` on that build, with
+cc6d998 checked out, gave:
+
+```
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+The commits after cc6d998 add the fault test of the round (with a test-only
+setting in grade/eco_round.tcl that is unset in the round), the drc review of
+the 1.2 layout, pictures, records and documents; none changes what make
+signoff builds.
+
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
-`make signoff` into build/handoff-1.1 (1.1), and are described in the m2l
-Integration Notes (doc/integration.rst).
+`make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and
+are described in the m2l Integration Notes (doc/integration.rst, sections 10
+and 11).
 
 ## Use
 
@@ -240,7 +290,10 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
-| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0 |
+| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0; then the grade: design copy, SRAM views, swap round (`make m2l_1100-eco`), `signoff` on m2l_1100 and the same checks with the SLVT fault test, its hand-off views in build/handoff-1.2 and their comparison with 1.0 (about 2 h 30 min) |
+| `make m2l_1100-eco` | the grade's round on the 1.1 database: sign-off timing of the start, the choice of swaps, the round, final report and GDS under build/flow/results/asap7/m2l/grade1100, and eco/slack.tcl before and after |
+| `make m2l_1100-round-fault` | on a build of `make signoff`: the choice, class and round scripts on 8 bad and good inputs |
+| `make m2l_1100-images` | pictures of the grade's layout and of its swapped cells by class |
 | `make eco1` | the 1.1 ECO on the 1.0 database: patched copy, synthesis, endpoint comparison, round, final report and GDS under build/flow/results/asap7/m2l/eco1 |
 | `make eco-repair-demo` | the incremental round with a forced hold repair on the 1.0 database, in build/eco_repair |
 | `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
@@ -248,7 +301,7 @@ as signed off.
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
 | `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |
-| `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps |
+| `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps (run 27) |
 | `signoff run signoff/analysis/m2l_eco1_drop_spec_tt.toml --only power,ir --out build/signoff/m2l_eco1_drop_spec_tt` (and `_ss`) | the drop of 1.1 with the specification's SRAM power alone (an analysis) |
 | `make model` | regenerates the vectors in tests/cases/ and runs the model's tests |
 | `make bench` | `signoff run --only lock,design,bench` |

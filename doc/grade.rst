@@ -408,3 +408,6 @@ grade's row left it with the round of Run 29. The following items are open.
   20 ns. This is unchanged from 1.1 and locked with the bench.
 * The hand-off views of the grade were checked for port agreement with those
   of 1.0 but have not been used in a chip-level run.
+* The two northwest windows (0,10) and (0,11) were not reached by 48 drc
+  draws of the 1.2 layout (Run 30), as by none of 1.1, so the deck has not
+  checked them.

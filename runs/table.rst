@@ -274,3 +274,39 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 30
+     - 2026-12-24
+     - drc review of the 1.2 layout (m2l_1100), seeds 2 to 49: 48 draws pass, 165 of 204 windows reached, northwest windows (0,10) and (0,11) not reached
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 29
+     - 2026-12-24
+     - the grade's trial swap round on the 1.1 database in the working build (161 in-place SLVT swaps, no cell moved, no net rerouted): SIGNOFF PASS m2l_1100 at 909 ps
+     - +17.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-
+   * - 31
+     - 2026-12-24
+     - make signoff in a clean clone of cc6d998: 30 of 30 steps, SIGNOFF PASS m2l, m2l_eco1 and m2l_1100; 1.0 and 1.1 identical to run 22, the grade to run 29 (figures of m2l_1100 at 909 ps)
+     - +17.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-
+   * - 32
+     - 2026-12-24
+     - ``signoff run signoff/m2l_1100.toml --release`` on the build of run 31: SIGNOFF PASS (30 passed), release 1.2
+     - +17.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-

@@ -6,7 +6,8 @@
 #   $PYTHON_EXE scripts/drc_windows.py --die 165.888 118.53 OUT [OUT ...]
 # Each OUT is the --out folder of 'signoff run --only drc --seed N'. With
 # --boxes (the BOX lines of scripts/macro_boxes.tcl), each window not reached
-# is given with the share of it under macros and placement blockages.
+# is given with the share of it under macros and placement blockages. With
+# --watch COLUMN,ROW the script exits 3 while a watched window is not reached.
 import argparse
 import glob
 import json
@@ -67,6 +68,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--boxes", help="BOX lines of scripts/macro_boxes.tcl")
+    parser.add_argument("--watch", action="append", default=[], metavar="COLUMN,ROW",
+                        help="window that must be reached, from the southwest")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
 
@@ -75,6 +78,15 @@ def main():
     rows = math.ceil(height / WINDOW_UM)
     pitch_x = width / columns
     pitch_y = height / rows
+    watched = {}
+    for text in args.watch:
+        match = re.fullmatch(r"(\d+),(\d+)", text)
+        if not match:
+            sys.exit(f"drc_windows: unparsed window {text}")
+        window = (int(match.group(1)), int(match.group(2)))
+        if window[0] >= columns or window[1] >= rows:
+            sys.exit(f"drc_windows: window {text} lies outside the grid of {columns} x {rows}")
+        watched[window] = None
     reached = set()
     failed = []
 
@@ -112,6 +124,8 @@ def main():
 
         new = cells - reached
         reached |= cells
+        for window in new & watched.keys():
+            watched[window] = folder.name
         if status != "pass":
             failed.append(run)
         print(f"{folder.name:<28} {status:<8} {len(cells):>7} {len(new):>4} {len(reached):>5}")
@@ -129,9 +143,13 @@ def main():
                   f"{sum(share >= bar for share in shares.values())} of {len(missing)}")
         print("not reached, less than 50 % under them: "
               + (", ".join(f"({c},{r}) {shares[(c, r)]:.0%}" for c, r in missing if shares[(c, r)] < 0.5) or "none"))
+    for (column, row), run in watched.items():
+        print(f"watched ({column},{row}): " + (f"reached in {run}" if run else "not reached"))
     if failed:
         print(f"drc not passed in: {', '.join(failed)}")
         sys.exit(1)
+    if None in watched.values():
+        sys.exit(3)
 
 
 if __name__ == "__main__":

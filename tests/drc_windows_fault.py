@@ -56,6 +56,14 @@ def main():
                       "at least 90% under macros and blockages: 23 of 201"))
         cases.append(("a box line cut short", [good, again, "--boxes", bad_boxes], 1, "unparsed line"))
 
+        cases.append(("watched windows reached", [good, again, "--watch", "0,0", "--watch", "16,11"], 0,
+                      "watched (16,11): reached in again"))
+        cases.append(("a watched window not reached", [good, again, "--watch", "0,0", "--watch", "0,11"], 3,
+                      "watched (0,11): not reached"))
+        cases.append(("a watched window off the grid", [good, "--watch", "17,0"], 1, "outside the grid"))
+        cases.append(("a watched window unparsed", [good, "--watch", "0;11"], 1, "unparsed window"))
+        cases.append(("a failed draw before a watch", [good, base / "failed", "--watch", "0,11"], 1, "drc not passed in"))
+
         failures = 0
         for name, folders, expected, text in cases:
             result = subprocess.run([sys.executable, str(SCRIPT), "--die", "165.888", "118.53", *map(str, folders)],

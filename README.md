@@ -221,7 +221,13 @@ Open:
   204 windows, every draw passed, and 50 of the 52 windows not reached lie at
   least half under the macros, their halos and the northeast keep-out. The
   other 2 lie at the northwest corner ((0,10) and (0,11), counted from the
-  southwest) and have not been checked by the deck in any run.
+  southwest). On the 1.2 layout, 48 draws (seeds 2 to 49, run 30) all
+  passed and reached 165 windows, but not those two, so the deck has not
+  checked them in any run. A draw's windows follow its seed, not the layout,
+  so seeds 2 to 24 repeated run 23's windows. (0,10) holds 34 hold and input
+  buffers, part of an operator SRAM and the pins op_tdata[127], op_tlast,
+  op_tready and op_tvalid; (0,11) holds only decaps and taps. No swapped cell
+  lies in either.
 * A second draw of mutants (`--seed 2`) on 1.1 left two survivors in 1.0
   logic, each argued in the m2l Verification Record (section 4) to change no
   output: the sequencer's step start without the stall (proof undecided after
@@ -297,7 +303,7 @@ as signed off.
 | `make eco1` | the 1.1 ECO on the 1.0 database: patched copy, synthesis, endpoint comparison, round, final report and GDS under build/flow/results/asap7/m2l/eco1 |
 | `make eco-repair-demo` | the incremental round with a forced hold repair on the 1.0 database, in build/eco_repair |
 | `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
-| `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`), then the windows they reached (a review, not a sign-off) |
+| `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`, `drc-review-1.1`), then draws of the 1.2 layout until the two northwest windows are reached or seeds 2 to 49 are drawn (`drc-review-1.2`), with the windows reached and what lies in the watched ones (a review, not a sign-off) |
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
 | `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |

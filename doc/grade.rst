@@ -98,9 +98,11 @@ from the periods. No check, expected value or tolerance was removed or widened
 line with the check that it serves). The same bench passes at 0.909 ns and at
 1.0 ns.
 
-The grade's testbench consists of the following files. They are to be locked
-before the implementation starts, and a change to any of them after that is a
-change of the grade's testbench.
+The grade's testbench consists of the following files. They were locked
+before the implementation started, with eco/apply.py that the copy rule runs
+and the reference model (model/m2l_model.py, model/gen_cases.py) that writes
+the vectors, and signoff lock compares them on every run. A bench item that
+fails is listed in signoff/pending, never mended by changing a locked file.
 
 ======================================  ============================================
 File                                    Part

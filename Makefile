@@ -96,7 +96,8 @@ drc-review-1.1:
 # The 1.2 layout (m2l_1100) is drawn until the two northwest windows, which
 # no draw of 1.1 reached, are both reached, or DRC12_SEEDS runs out. Two
 # draws run at a time to stay within six cores beside other runs; in run 30
-# a draw took 6 to 10 minutes.
+# a draw took 6 to 10 minutes. After each draw, scripts/drc_windows.py
+# exits 3 while a watched window is not reached, and the next draw starts.
 DRC12_CONFIG := signoff/m2l_1100.toml
 DRC12_ODB    := build/flow/results/asap7/m2l/grade1100/6_final.odb
 DRC12_SEEDS  ?= $(shell seq 2 49)

@@ -1,19 +1,9 @@
 # ============================================================================
 # eco_round.tcl  The grade's swap round on the routed 1.1 database
 # ============================================================================
-# Run by grade/grade.mk through the flow's loader, in the flow variant
-# grade1100 (m2l 1.1 GHz Speed Grade Plan, section 5):
-#   M2L_GRADE_START      the routed 1.1 database, relative to the results folder
-#   M2L_GRADE_START_SDC  its constraints, likewise
-#   M2L_GRADE_SET        the swaps, as grade/swap_choose.sh writes them
-#                        (instance, master, twin, output; a header line first)
-# Each listed cell is locked, takes its SLVT twin by swapMaster and gets its
-# placement status back. No cell is added, moved or removed, and no router
-# runs, so every net keeps its wires. The round fails on a cell that is not
-# found, whose master is not the listed one, whose twin has other pins or
-# another size, or on any change of place, orientation, wire or connection.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# Start paths relative to the results folder
 load_design $::env(M2L_GRADE_START) $::env(M2L_GRADE_START_SDC)
 
 set block [ord::get_db_block]
@@ -35,8 +25,8 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # State of the start database
 # ----------------------------------------------------------------------------
-# Every instance: master, place, orientation, status. Every net: its pins and
-# a CRC of its wire (the decoded opcodes, layers and points).
+# Master, place, orientation and status of each instance, and the pins and a
+# CRC of the wire (decoded opcodes, layers and points) of each net
 proc wire_digest {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -89,6 +79,7 @@ proc mterm_names {master} {
   lsort [lmap mterm [$master getMTerms] { $mterm getName }]
 }
 
+# Swap set as grade/swap_choose.sh writes it
 set handle [open $::env(M2L_GRADE_SET)]
 gets $handle header
 if {[lrange [split $header "\t"] 0 2] ne {instance master twin}} {
@@ -187,6 +178,7 @@ if {$changed_nets || [dict size $end_nets] != [dict size $start_nets]} {
 }
 note "cells added 0, removed 0, moved 0, resized $changed_cells; nets rerouted 0 of [dict size $start_nets] (pins and wire digests equal)"
 
+# No router runs in the round, so every net must keep its start wire
 if {![design_is_routed]} {
   fail "the block has unrouted nets"
 }

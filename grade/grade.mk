@@ -101,7 +101,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: m2l_1100-swaps m2l_1100-round m2l_1100-final m2l_1100-slack m2l_1100-eco
 
-# The choice: sign-off's timing of the start, then alternating sessions
+# The choice: sign-off's timing of the start, then alternating sessions.
+# The environment can set M2L_SWAP_SETUP_PS (25 ps), M2L_SWAP_HOLD_PS (12 ps),
+# M2L_SWAP_ITERATIONS (8) and M2L_SWAP_ROUNDS (40).
 m2l_1100-swaps: m2l_1100-timing
 	bash grade/swap_choose.sh $(GRADE_TIMING) $(GRADE_SWAPS)
 	test -f $(GRADE_SWAPS)/set.tsv

@@ -2,19 +2,13 @@
 # ============================================================================
 # swap_choose.sh  Choice of the grade's Vt swaps on sign-off's extraction
 # ============================================================================
-# Usage: grade/swap_choose.sh SIGNOFF_TIMING_DIR OUT_DIR
-# Alternates sessions of grade/swap_choose.tcl: a setup session at SS in func
-# grows the set until no endpoint is under M2L_SWAP_SETUP_PS (25), then hold
-# sessions at FF in func and shift list the swapped cells on hold paths under
-# M2L_SWAP_HOLD_PS (12, above release 1.1's +9.8 ps); those cells leave the
-# set and are excluded, and the setup session runs again. It ends when a hold
-# session lists no cell, and fails after M2L_SWAP_ITERATIONS (8) or on any
-# session that does not end with its SWAP line. OUT_DIR/set.tsv is the set.
 set -uo pipefail
 timing=${1:?sign-off timing run}
 out=${2:?output folder}
 iterations=${M2L_SWAP_ITERATIONS:-8}
 export M2L_SWAP_SETUP_PS=${M2L_SWAP_SETUP_PS:-25}
+# The hold bound lies above the +9.8 ps of release 1.1 at FF, so no swap
+# takes a hold path down to that figure.
 export M2L_SWAP_HOLD_PS=${M2L_SWAP_HOLD_PS:-12}
 rm -rf "$out"
 mkdir -p "$out"
@@ -26,6 +20,7 @@ session() {
   shift
   env M2L_SWAP_SIGNOFF="$timing" "$@" \
     openroad -no_splash -no_init -threads 1 -exit grade/swap_choose.tcl > "$log" 2>&1
+  # a session counts only when it ends with its SWAP line
   if ! grep -Eq '^SWAP (setup|hold) worst' "$log"; then
     echo "swap_choose: session $log did not finish"
     tail -n 5 "$log"
@@ -48,6 +43,7 @@ for i in $(seq 1 "$iterations"); do
     [ -f "$out/exclude_${i}_$mode.tsv" ] || { echo "swap_choose: no exclude list of session $i $mode"; exit 1; }
   done
   new=$(tail -q -n +2 "$out/exclude_${i}_func.tsv" "$out/exclude_${i}_shift.tsv" | sort -u)
+  # done when the hold sessions take back no cell
   if [ -z "$new" ]; then
     cp "$out/set_$i.tsv" "$out/set.tsv"
     echo "swap_choose: $(($(wc -l < "$out/set.tsv") - 1)) cells after $i iterations, excluded $(($(wc -l < "$out/excluded.tsv") - 1))"

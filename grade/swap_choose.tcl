@@ -2,29 +2,6 @@
 # swap_choose.tcl  One session of the choice of the grade's Vt swaps
 # ============================================================================
 
-# Run from the project root, one mode and corner a session:
-#   M2L_SWAP_SIGNOFF=build/signoff/m2l_1100_timing M2L_SWAP_CHECK=setup \
-#   M2L_SWAP_MODE=func M2L_SWAP_CORNER=SS M2L_SWAP_SET=IN.tsv \
-#   M2L_SWAP_EXCLUDE=EXCLUDED.tsv M2L_SWAP_OUT=OUT.tsv \
-#     openroad -no_splash -no_init -threads 1 -exit grade/swap_choose.tcl
-#
-# The libraries, database, parasitics and constraints are those of a sign-off
-# timing run of the start database, read as grade/paths.tcl reads them. A Vt
-# swap keeps the footprint, the pins and every wire, so the start's
-# extraction holds for the swapped cells (m2l 1.1 GHz Speed Grade Plan,
-# section 5). Nothing is written back to the database.
-#
-# Every cell of M2L_SWAP_SET takes its SLVT twin first. Then:
-#   setup  While an endpoint has setup slack under M2L_SWAP_SETUP_PS, the
-#          cells of its worst path that have an SLVT twin and are neither
-#          swapped nor excluded are swapped, and the design is timed again.
-#          OUT is the grown set. An endpoint under the bound whose path has
-#          no such cell left is listed as stuck.
-#   hold   While an endpoint has hold slack under M2L_SWAP_HOLD_PS on a path
-#          through a swapped cell, one swap of that path is taken back (see
-#          below). OUT lists the cells taken back, to be excluded.
-# The exit status is 1 when an input is missing or a listed cell is unknown.
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -130,8 +107,8 @@ proc ps {seconds} {
 }
 
 # The SLVT twin of a combinational standard cell, or "" when it has none or
-# is SLVT already. Registers, latches and clock gates keep their flavor: they
-# are clock-tree sinks, and the [frozen] clock_tree key keeps them.
+# is SLVT already. Registers, latches and clock gates keep their flavor,
+# because they are clock tree sinks held by the [frozen] clock_tree key.
 proc slvt_twin {master} {
   if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
     return ""
@@ -149,6 +126,8 @@ proc slvt_twin {master} {
 # Instance name -> {master twin}
 set swapped [dict create]
 
+# A Vt twin keeps the footprint, pins and wires, so the start's extraction
+# still holds after the swap. The database is not written back.
 proc swap {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -183,6 +162,7 @@ proc read_names {file} {
   return $names
 }
 
+# Start set and exclusions
 foreach name [read_names $set_file] {
   swap $name
 }
@@ -287,12 +267,6 @@ if {$check eq "setup"} {
 # ----------------------------------------------------------------------------
 # Hold: take back swaps on short paths under the bound
 # ----------------------------------------------------------------------------
-# The worst endpoint under the bound whose hold path passes a swapped cell is
-# taken first. Each swapped cell on that path is set back to its start
-# master in turn and the endpoint timed again. The cell that alone brings the
-# endpoint over the bound with the smallest gain is set back for good (it
-# costs the least setup); if none does, the one with the largest gain is.
-# This repeats until no endpoint under the bound passes a swapped cell.
 proc unswap {name} {
   lassign [dict get $::swapped $name] master twin
   replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
@@ -335,12 +309,15 @@ while {$steps < 1000} {
     }
   }
   if {$target eq ""} break
+  # Each swap of the path set back alone
   set trials {}
   foreach name $on_path {
     unswap $name
     lappend trials $name [hold_at $target]
     reswap $name
   }
+  # Take back the swap that alone clears the bound with the smallest gain,
+  # because it costs the least setup. If none does, take the largest gain.
   set best ""
   foreach {name slack} $trials {
     if {$slack >= $bound && ($best eq "" || $slack < $best_slack)} {
@@ -371,6 +348,7 @@ set ends [find_timing_paths -path_delay min -slack_max $bound -group_path_count 
 foreach path $ends {
   puts "  hold [ps [$path slack]] [endpoint_name $path] (no swapped cell on the path)"
 }
+# Cells taken back, to be excluded
 set to_exclude [lsort -unique $to_exclude]
 set handle [open $out_file w]
 puts $handle [join {instance master twin output} "\t"]

@@ -2,12 +2,6 @@
 # ============================================================================
 # swap_classes.py  The grade's swaps by path class
 # ============================================================================
-# Usage: grade/swap_classes.py SET.tsv CELLS.tsv [--out CLASSED.tsv]
-# SET is the swap set of grade/swap_choose.sh, CELLS a cells file of
-# grade/paths.tcl whose last column gives each cell's class (the start's
-# paths under the margin). Prints the swaps by class and by start flavor, and
-# writes the set with its classes for grade/paths_image.tcl. A swapped cell
-# that the cells file does not name fails the run.
 import argparse
 import collections
 import sys
@@ -63,6 +57,7 @@ def main():
     print(f"{'all':18s} {sum(counts.values()):6d} "
           f"{sum(f['LVT'] for f in flavors.values()):5d} {sum(f['RVT'] for f in flavors.values()):5d}")
 
+    # Set with its classes, for grade/paths_image.tcl
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("instance\tmaster\ttwin\toutput\tclass\n")

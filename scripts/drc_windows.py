@@ -2,12 +2,6 @@
 # ============================================================================
 # drc_windows.py  Die windows reached by several drc draws
 # ============================================================================
-# Runs under the kit's Python, which has the klayout module:
-#   $PYTHON_EXE scripts/drc_windows.py --die 165.888 118.53 OUT [OUT ...]
-# Each OUT is the --out folder of 'signoff run --only drc --seed N'. With
-# --boxes (the BOX lines of scripts/macro_boxes.tcl), each window not reached
-# is given with the share of it under macros and placement blockages. With
-# --watch COLUMN,ROW the script exits 3 while a watched window is not reached.
 import argparse
 import glob
 import json
@@ -16,6 +10,7 @@ import pathlib
 import re
 import sys
 
+# klayout, from the kit's Python ($PYTHON_EXE)
 import klayout.db as db
 
 WINDOW_UM = 10.0
@@ -148,6 +143,8 @@ def main():
     if failed:
         print(f"drc not passed in: {', '.join(failed)}")
         sys.exit(1)
+    # Exit 3, not 1, while a watched window is not reached, so that make
+    # drc-review-1.2 draws another seed instead of stopping.
     if None in watched.values():
         sys.exit(3)
 

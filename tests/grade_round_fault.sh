@@ -2,15 +2,11 @@
 # ============================================================================
 # grade_round_fault.sh  The grade's choice and round fail on bad inputs
 # ============================================================================
-# Usage: tests/grade_round_fault.sh
-# On a build of make signoff: the routed 1.1 database, the start's sign-off
-# timing (make m2l_1100-timing) and the grade's swap set. Each bad input must
-# stop grade/swap_choose.tcl, grade/swap_classes.py or grade/eco_round.tcl
-# with its failure line; the set as chosen must pass the round.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
+# Inputs from a build of make signoff
 start=build/flow/results/asap7/m2l/eco1
 timing=build/signoff/m2l_1100_timing
 swaps=$root/build/m2l_1100/swaps/set.tsv

@@ -27,7 +27,8 @@ test=apb                    every register, pslverr, RW1C against a set, irq tim
 test=reset_core             rst_n alone in mid-traffic, a transfer in the first cycle after
 test=reset_apb              presetn alone in mid-traffic
 test=reset_min seed=3       both resets at minimum length, alone and together, from random
-                            states and at each offset of a status transfer
+                            states and at each offset of a status transfer, presetn released
+                            4 to 28 ns after a sweep end (section 5)
 test=stallend               pass 3 row end of output 30 in a sweep's first step, with beat 67
                             of the previous sweep taken at five edges around the stall onset,
                             every step period to the cycle
@@ -199,3 +200,158 @@ Mutants, all modules         30 of 30               29 of 30
 Mutants, control logic       20 of 20               19 of 20
 Gate simulation              24 of 24               (not run)
 ===========================  =====================  =====================
+
+5 Presetn Check of test=reset_min
+=================================
+
+After presetn alone, test=reset_min reads EVENT in the second access after the
+release. A set bit is accepted only when a sweep ended no more than 20 ns
+before the release, the bound of the m2l Interface Specification, section 5
+(``PRESETN_REPORT_NS`` in the bench). Before this change the check accepted
+any sweep end up to 140 ns before the release, the status settling time plus
+the reset length. Every presetn-alone trial prints the age of the last sweep
+end at the release and the EVENT value read.
+
+5.1 Bound given by the design
+-----------------------------
+
+The bench times a sweep end at the clk edge E that takes the last beat. The
+emitter registers SWEEP_DONE at E, and the core side of the status handshake
+gathers it at E + T, where T is the clk period. A delivery edge D of pclk
+toggles the request, which passes two clk synchronizer stages and is answered
+at the third clk edge after D. That answer loads the snapshot with the events
+gathered since the previous answer, and its acknowledge passes two pclk stages,
+so the snapshot is delivered at D + 15 ns. This holds while 3T is shorter than
+the 5 ns pclk period.
+
+presetn released at R passes two pclk stages. EVENT is cleared up to the second
+pclk edge after R, so the first delivery edge D1 that can set it comes after
+R + 10 ns. D1 carries the events gathered after the answer to the delivery
+edge D1 - 30 ns, and that answer came after D1 - 30 ns + 2T. An event reported
+at D1 therefore has E > R - 20 ns + 2T. The oldest event that can still be
+reported is younger than 20 ns - 2T at the release, as listed in the
+following table. The specification's 20 ns holds at both clocks with a margin
+of 2T, so the specification is unchanged and the check is held to 20 ns.
+
+=============================================  =================  =================
+Figure                                         clk at 1.0 ns      clk at 0.909 ns
+=============================================  =================  =================
+Bound of the design                            below 18.0 ns      below 18.18 ns
+Bound of the check                             20 ns              20 ns
+Oldest reported, scratch sweep of 303 trials   17.82 ns           17.99 ns
+Oldest reported, test=reset_min                17.62 ns           17.25 ns
+=============================================  =================  =================
+
+At 1.0 ns the bench's pclk edges fall 0.13 ns before a clk edge, which lowers
+the bound to 17.87 ns less the time from the release to the next pclk edge.
+The derivation was checked on scratch copies that are not kept. A bench of the
+status handshake alone (m2l_status_sync, m2l_apb and the presetn
+synchronizer) swept the age from 0 to 30 ns in 0.05 ns steps at random phases,
+24,000 trials at 1.0 ns and 72,000 at 0.909 ns, and found the oldest reported
+event at 17.85 ns and 18.10 ns. The full bench with 303 trials aimed at 12 to
+22 ns, released 0.05 to 0.45 ns before a pclk edge at each edge of the
+delivery cycle, gave the figures in the table above.
+
+5.2 Trials and ages seen
+------------------------
+
+The ten presetn-alone trials of the random loop are kept with their random
+states. Twelve trials are added after the loop. Each holds back the last beat
+of a sweep, asserts presetn, and lets the beat be taken at a set time inside
+the reset. Nine aim at ages of 5 to 29 ns in 3 ns steps with the release phase
+swept across the pclk period. Three aim at 18 ns and release presetn 0.25 ns
+before a pclk edge, one at each edge of the three-edge delivery cycle, so that
+one of them meets the oldest event that the design delivers. The run fails
+when fewer than three added trials fall on either side of the bound. The added
+trials take test=reset_min from 170,331 to 193,356 clk cycles at 1.0 ns. The
+ages seen are listed in the following table.
+
+==============================  ========================  ========================
+Trials                          clk at 1.0 ns             clk at 0.909 ns
+==============================  ========================  ========================
+Random loop, two nearest ages   25.8 and 66.8 ns,         50.7 and 372.5 ns,
+                                none set                  none set
+Added, within 20 ns             9, from 4.1 to 19.6 ns,   9, from 4.9 to 19.9 ns,
+                                set at 4.1, 7.6, 13.6     set at 4.9, 7.1 and
+                                and 17.6 ns               17.2 ns
+Added, beyond 20 ns             3, at 22.1, 25.6 and      3, at 22.9, 25.6 and
+                                28.1 ns, none set         28.1 ns, none set
+==============================  ========================  ========================
+
+The ages are the same in the 1.0 and 1.1 benches, because the trials and their
+random states are the same. The closest trials to the bound are those aimed at
+20 ns (19.6 and 19.9 ns, not set) and 23 ns (22.1 and 22.9 ns, not set).
+
+5.3 Bad inputs
+--------------
+
+The check was run once on each of three bad inputs, built in scratch copies
+that are not kept. With the bound set 20 ns too tight (0 ns) in a scratch
+bench on the 1.0 RTL, the first added trial failed with::
+
+  BENCH FAIL test=reset_min,seed=3 cycle 167401: after presetn: EVENT 00000010,
+  the last sweep ended 4.120 ns before the release, more than 0.0 ns
+
+followed by the same failure at 7.6, 13.6 and 17.6 ns and by the side count.
+A scratch RTL that holds the events of every capture during presetn and sets
+them after the release failed at the random loop's trial 28, and at the added
+trials aimed at 23, 26 and 29 ns::
+
+  BENCH FAIL test=reset_min,seed=3 cycle 157901: after presetn: EVENT 00000010,
+  the last sweep ended 25.800 ns before the release, more than 20.0 ns
+
+The bench as it was before this change passes that RTL, because 25.8 ns lies
+inside its 140 ns. A scratch RTL whose EVENT is kept through presetn failed at
+the first presetn trial::
+
+  BENCH FAIL test=reset_min,seed=3 cycle 7446: after presetn: EVENT 00000010,
+  the last sweep ended 1366.800 ns before the release, more than 20.0 ns
+
+5.4 Runs
+--------
+
+The change is made in the 1.0 bench, and the bench patches of release 1.1 and
+of the grade were made again on top of it with the same hunks, so three files
+of the grade's locked testbench change (m2l 1.1 GHz Speed Grade Plan, section
+3). Both patches apply without offset or fuzz. The bench was run on the 1.0
+RTL, on the release 1.1 copy (``make eco1-src``) and on the m2l_1100 copy at
+0.909 ns (``make m2l_1100-src``). The working runs were the following commands,
+from the project's root. The second draw of mutants adds ``--seed 2`` and
+ends the folder name with ``_s2``.
+
+.. code-block:: sh
+
+   signoff run signoff/m2l.toml --only lock,design,bench --out build/signoff/reset_bench -j 3
+   signoff run signoff/m2l_eco1.toml --only lock,design,bench --out build/signoff/reset_bench_eco1 -j 3
+   signoff run signoff/m2l_1100.toml --only lock,design,bench --out build/signoff/reset_bench_1100 -j 3
+   signoff run signoff/m2l.toml --only coverage,mutants --out build/signoff/reset_mut -j 3
+   signoff run signoff/m2l_eco1.toml --only coverage,mutants --out build/signoff/reset_mut_eco1 -j 3
+   signoff run signoff/m2l_1100.toml --only coverage,mutants --out build/signoff/reset_mut_1100 -j 3
+
+Their results are listed in the following table. Coverage and both draws of
+mutants equal the figures of sections 2 to 4 and of the m2l_1100 grade.
+
+==================================  ====================================================
+Working run folder                  Result
+==================================  ====================================================
+build/signoff/reset_bench           12 of 12 bench runs pass
+build/signoff/reset_bench_eco1      12 of 12 bench runs pass
+build/signoff/reset_bench_1100      12 of 12 bench runs pass
+build/signoff/reset_mut             lines 835 of 836, branches 223 of 224, mutants 30 of
+                                    30 and 20 of 20
+build/signoff/reset_mut_s2          the same lines and branches, mutants 28 of 30 and 19
+                                    of 20 (survivors 16, 17 and 91)
+build/signoff/reset_mut_eco1        lines 849 of 850, branches 231 of 232, mutants 30 of
+                                    30 and 20 of 20
+build/signoff/reset_mut_eco1_s2     the same lines and branches, mutants 29 of 30 and 19
+                                    of 20 (survivors 16 and 91)
+build/signoff/reset_mut_1100        lines 849 of 850, branches 231 of 232, mutants 30 of
+                                    30 and 20 of 20
+build/signoff/reset_mut_1100_s2     the same lines and branches, mutants 29 of 30 and 19
+                                    of 20 (survivors 16 and 91)
+==================================  ====================================================
+
+The second draw on the 1.0 bench had no recorded figure. The 1.0 bench as it
+was before this change, run the same way on a scratch copy, also gives 28 of
+30 and 19 of 20 with the same three survivors. Survivor 17 is caught only by
+the 1.1 bench (section 4).

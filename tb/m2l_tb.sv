@@ -32,6 +32,9 @@ module m2l_tb;
   // status handshake lag is at most 60 ns
   localparam real STATUS_SETTLE_NS = 100.0;
 
+  // core events up to 20 ns before the presetn release may still be reported
+  localparam real PRESETN_REPORT_NS = 20.0;
+
   localparam logic [11:0] ADDRESS_ID         = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG     = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS     = 12'h008;
@@ -1587,14 +1590,122 @@ module m2l_tb;
   // ==========================================================================
   // Run 10: minimum resets from random states
   // ==========================================================================
+  // Sweep-end ages that the added presetn trials aim at, in ns. The last
+  // three release presetn just before a pclk edge, one at each edge of the
+  // three-edge delivery cycle, so that one of them meets the oldest event
+  // that the status handshake can still deliver.
+  localparam int  AGE_TRIALS    = 9;
+  localparam real AGE_FIRST_NS  = 5.0;
+  localparam real AGE_STEP_NS   = 3.0;
+  localparam real AGE_OLDEST_NS = 18.0;
+  localparam real AGE_EARLY_NS  = 0.25;
+
+  int  presetn_trials   = 0;
+  int  presetn_near     = 0;
+  int  presetn_inside   = 0;
+  int  presetn_outside  = 0;
+  real oldest_reported  = -1.0e9;
+  real youngest_cleared = 1.0e9;
+
+  // EVENT after presetn alone, released at release_ns. An event reported
+  // then must be younger than the bound at the release.
+  task automatic check_after_presetn(input string where, input real release_ns, input real end_at_release);
+    logic [31:0] data;
+    logic        error;
+    real         age;
+    string       note;
+    repeat (3) @(posedge pclk);
+    apb_access_from_edge(ADDRESS_IRQ_ENABLE, 1'b0, '0, data, error);
+    if (error !== 1'b0 || data !== '0) begin
+      fail($sformatf("first access after presetn: IRQ_ENABLE %h pslverr %0d, expected 0 and 0", data, error));
+    end
+    apb_read(ADDRESS_EVENT, data);
+    age  = release_ns - end_at_release;
+    note = (last_sweep_end_ns > end_at_release) ? " (a sweep ended after the release)" : "";
+    $display("%s: presetn released %0.3f ns after the last sweep end, EVENT %h%s", where, age, data, note);
+    if (data !== '0 && last_sweep_end_ns < release_ns - PRESETN_REPORT_NS) begin
+      fail($sformatf("after presetn: EVENT %h, the last sweep ended %0.3f ns before the release, more than %0.1f ns",
+                     data, release_ns - last_sweep_end_ns, PRESETN_REPORT_NS));
+    end
+    apb_write(ADDRESS_IRQ_ENABLE, EVENT_ALL, 1'b0);
+
+    // ages seen
+    presetn_trials = presetn_trials + 1;
+    if (age <= PRESETN_REPORT_NS + 40.0) begin
+      presetn_near = presetn_near + 1;
+    end
+    if (data !== '0 && age > oldest_reported) begin
+      oldest_reported = age;
+    end
+    if (data === '0 && age < youngest_cleared) begin
+      youngest_cleared = age;
+    end
+  endtask
+
+  // presetn released a set time after a sweep end, which is held back and
+  // then taken during the reset
+  task automatic presetn_at_age(input int trial, input real target, input real phase, input int residue);
+    int  hold_at;
+    int  gap;
+    real release_ns;
+    real end_at_release;
+
+    // last beat of the next sweep whose last beat is not yet ready
+    @(negedge clk);
+    if (((le_index + 1) / LE_BEATS + 1) * LE_BEATS > case_le_beats) begin
+      wait_case_done();
+      start_case("short");
+      random_gaps(60);
+      wait (le_generation == case_generation);
+      @(negedge clk);
+    end
+    hold_at  = ((le_index + 1) / LE_BEATS + 1) * LE_BEATS - 1;
+    le_limit = hold_at;
+    wait (le_index == hold_at && le_tvalid);
+
+    // release at a set phase after a pclk edge, and at a set edge modulo 3
+    @(posedge pclk);
+    #(phase);
+    while (residue >= 0 && pclk_cycle % 3 != residue) begin
+      #(PCLK_PERIOD);
+    end
+    presetn    = 1'b0;
+    release_ns = $realtime + APB_RESET_CYCLES * PCLK_PERIOD;
+    gap        = le_gap;
+    fork
+      begin
+        #(APB_RESET_CYCLES * PCLK_PERIOD);
+        presetn        = 1'b1;
+        end_at_release = last_sweep_end_ns;
+      end
+
+      // the beat is taken at the second rising clk edge after the limit opens
+      begin
+        #(release_ns - target - 1.5 * clk_period - $realtime);
+        @(negedge clk);
+        le_gap   = 0;
+        le_limit = UNLIMITED;
+      end
+    join
+    if (le_index <= hold_at) begin
+      fail($sformatf("reset_min age trial %0d: the held sweep end was not taken before the release", trial));
+    end
+    le_gap = gap;
+    if (release_ns - end_at_release <= PRESETN_REPORT_NS) begin
+      presetn_inside = presetn_inside + 1;
+    end else begin
+      presetn_outside = presetn_outside + 1;
+    end
+    check_after_presetn($sformatf("reset_min age trial %0d, aimed at %0.1f ns", trial, target), release_ns,
+                        end_at_release);
+  endtask
+
   task automatic run_reset_min();
     int  trials;
     int  kind;
     int  traffic;
     int  start;
     real release_ns;
-    logic [31:0] data;
-    logic        error;
     reset_at_start();
     trials = 30;
     apb_write(ADDRESS_IRQ_ENABLE, EVENT_ALL, 1'b0);
@@ -1629,16 +1740,7 @@ module m2l_tb;
         #(APB_RESET_CYCLES * PCLK_PERIOD);
         presetn    = 1'b1;
         release_ns = $realtime;
-        repeat (3) @(posedge pclk);
-        apb_access_from_edge(ADDRESS_IRQ_ENABLE, 1'b0, '0, data, error);
-        if (error !== 1'b0 || data !== '0) begin
-          fail($sformatf("first access after presetn: IRQ_ENABLE %h pslverr %0d, expected 0 and 0", data, error));
-        end
-        apb_read(ADDRESS_EVENT, data);
-        if (data !== '0 && last_sweep_end_ns < release_ns - STATUS_SETTLE_NS - APB_RESET_CYCLES * PCLK_PERIOD) begin
-          fail($sformatf("after presetn: EVENT %h with no event since before the reset", data));
-        end
-        apb_write(ADDRESS_IRQ_ENABLE, EVENT_ALL, 1'b0);
+        check_after_presetn($sformatf("reset_min trial %0d", trial), release_ns, last_sweep_end_ns);
       end else begin
         presetn = 1'b0;
         fork
@@ -1668,6 +1770,20 @@ module m2l_tb;
       check_idle_status($sformatf("reset_min trial %0d", trial));
       start_case("short");
       random_gaps(60);
+    end
+
+    // presetn alone released on both sides of the bound
+    for (int trial = 0; trial < AGE_TRIALS; trial++) begin
+      presetn_at_age(trial, AGE_FIRST_NS + trial * AGE_STEP_NS, PCLK_PERIOD * (((trial * 3) % 10) + 0.5) / 10.0, -1);
+    end
+    for (int residue = 0; residue < 3; residue++) begin
+      presetn_at_age(AGE_TRIALS + residue, AGE_OLDEST_NS, PCLK_PERIOD - AGE_EARLY_NS, residue);
+    end
+    $display("reset_min: %0d presetn trials, %0d released within %0.1f ns of a sweep end, oldest reported %0.3f ns, youngest not reported %0.3f ns",
+             presetn_trials, presetn_near, PRESETN_REPORT_NS + 40.0, oldest_reported, youngest_cleared);
+    if (presetn_inside < 3 || presetn_outside < 3) begin
+      fail($sformatf("reset_min: %0d age trials inside the %0.1f ns bound and %0d beyond it, expected 3 or more of each",
+                     presetn_inside, PRESETN_REPORT_NS, presetn_outside));
     end
     wait_case_done();
     check_idle_status("reset_min");

@@ -199,3 +199,121 @@ Mutants, all modules         30 of 30               29 of 30
 Mutants, control logic       20 of 20               19 of 20
 Gate simulation              24 of 24               (not run)
 ===========================  =====================  =====================
+
+5 Set Against Clear
+===================
+
+A core event and a write of 1 to its EVENT bit in the same pclk cycle leave
+the bit set (m2l Interface Specification, sections 3 and 4). test=apb brings
+OP_LAST and such a write together in 20 trials, in the 1.0, 1.1 and grade
+benches alike. Each trial starts with a core reset and fills both operator
+buffers up to a last beat without ``op_tlast``. The first buffer's beat is a
+probe. Its irq rise marks a delivery edge of that reset, and with the two
+clock periods it bounds the lag from the offered beat to the snapshot that
+carries it to one request window of clk edges. The second buffer's beat is
+offered at the same place in a later request window that holds at least as
+many clk edges, so it is delivered at one predicted edge D for every lag
+within those bounds. The write ends at D - 1, D, D + 1 and D + 2 in turn, and
+the probe moves by one clk step per trial across one delivery period.
+
+Each trial is judged by the edge D at which irq rose for its own event. It
+fails in any of the following cases:
+
+* D is not the edge predicted from the probe.
+* The write ends at or before D, and OP_LAST is not left set with a single irq
+  rise at D.
+* The write ends after D, and OP_LAST is not cleared, or irq does not fall at
+  the edge that ends the write.
+* OP_LAST is neither left set nor seen on irq.
+* EVENT does not read 0, or irq is not low, once the bit is cleared.
+
+The probe must read as OP_LAST alone, and irq must fall at the edge of the
+write that clears it. The run fails unless at least two trials kept the bit
+with the write ending at D and at least two cleared it with the write ending
+at D + 1, beside two kept and two cleared in all. The bench before this
+change took the write's edge from one lag measured once per run and checked
+each trial only for a lost event, so its trials met the bar only at some clk
+periods.
+
+test=apb was run at 18 clk periods on scratch Verilator builds of the 1.1 and
+grade benches, made with the options of sign-off's bench build and run from
+the project root with ``+test=apb +seed=1 +period_ns=P`` (working run, logs in
+build/scratch/new11/logs and build/scratch/newgr/logs, with the benches before
+the change in build/scratch/base11 and build/scratch/basegr). The periods are
+0.5, 0.55, 0.6, 0.65, 0.7, 0.75, 0.8, 0.825, 0.85, 0.875, 0.9, 0.909, 0.925,
+0.95, 0.975, 1.0, 1.025 and 1.05 ns. Run 25 did not record its own list. The
+results are given in the following table. Trials are counted as kept and
+cleared, then as kept with the write at D and cleared with the write at D + 1.
+The counts before the change include the measuring trial.
+
+======  ========  ==============  ========  ==============  ============  ============
+Period  1.1       1.1 trials      Grade     Grade trials    1.1           Grade
+(ns)    test=apb                  test=apb                  before        before
+======  ========  ==============  ========  ==============  ============  ============
+0.5     pass      10, 10, 5, 5    pass      10, 10, 5, 5    15, 7         35, 7
+0.55    fail      10, 10, 5, 5    pass      10, 10, 5, 5    7, 15         28, 11
+0.6     fail      10, 10, 5, 5    pass      10, 10, 5, 5    3, 19         25, 11
+0.65    fail      10, 10, 5, 5    pass      10, 10, 5, 5    4, 18         13, 20
+0.7     fail      10, 10, 5, 5    pass      10, 10, 5, 5    5, 17         30, 1 (bar)
+0.75    pass      10, 10, 5, 5    pass      10, 10, 5, 5    1, 21 (bar)   26, 3
+0.8     fail      10, 10, 5, 5    pass      10, 10, 5, 5    19, 3         24, 3
+0.825   fail      10, 10, 5, 5    pass      10, 10, 5, 5    6, 16         11, 16
+0.85    fail      10, 10, 5, 5    pass      10, 10, 5, 5    21, 1 (bar)   13, 13
+0.875   pass      10, 10, 5, 5    pass      10, 10, 5, 5    5, 17         24, 1 (bar)
+0.9     fail      10, 10, 5, 5    pass      10, 10, 5, 5    14, 8         17, 8
+0.909   fail      10, 10, 5, 5    pass      10, 10, 5, 5    10, 12        15, 10
+0.925   fail      10, 10, 5, 5    pass      10, 10, 5, 5    19, 3         23, 1 (bar)
+0.95    fail      10, 10, 5, 5    pass      10, 10, 5, 5    13, 9         7, 17
+0.975   fail      10, 10, 5, 5    pass      10, 10, 5, 5    3, 19         22, 1 (bar)
+1.0     pass      10, 10, 5, 5    pass      10, 10, 5, 5    11, 11        11, 11
+1.025   fail      10, 10, 5, 5    pass      10, 10, 5, 5    16, 6         15, 7
+1.05    fail      10, 10, 5, 5    pass      10, 10, 5, 5    21, 1 (bar)   21, 1 (bar)
+======  ========  ==============  ========  ==============  ============  ============
+
+The trials pass at every period in both benches. The 1.1 test=apb fails at 14
+periods in its step-match cases, whose delivery edges only the grade's patch
+derives from the periods (design review finding F1), and at none in the
+trials. Before the change the trials missed their bar at 0.75, 0.85 and 1.05
+ns in the 1.1 bench and at 0.7, 0.875, 0.925, 0.975 and 1.05 ns in the grade
+bench. The same working run also ran test=apb of the 1.0 and grade benches
+at every period from 0.500 to 1.050 ns in steps of 1 ps (551 runs each), and
+all passed with the counts above.
+
+The twelve bench runs pass on all three copies (working run,
+``signoff run signoff/m2l.toml --only lock,design,bench --out
+build/signoff/apb_bench -j 3``, and the same for m2l_eco1 and m2l_1100 into
+build/signoff/apb_bench_eco1 and build/signoff/apb_bench_1100). test=apb now
+simulates 22, 91 and 83 µs on 1.0, 1.1 and the grade at 0.909 ns, against 17,
+86 and 80 µs before, and the twelve runs take 7.2, 7.4 and 7.3 s. Coverage and
+mutants stay where they were (working run, ``--only coverage,mutants`` and
+``--only mutants --seed 2`` into build/signoff/apb_mutants*), as listed in the
+following table.
+
+===============  ====================  ====================  ====================
+Copy             Lines, branches       Mutants, default      Mutants, seed 2
+===============  ====================  ====================  ====================
+1.0              835/836, 223/224      30/30, 20/20          28/30, 19/20
+1.1              849/850, 231/232      30/30, 20/20          29/30, 19/20
+Grade, 0.909 ns  849/850, 231/232      30/30, 20/20          29/30, 19/20
+===============  ====================  ====================  ====================
+
+The 1.0 bench of commit 266e7a6, before the change, gave the same seed 2 draw
+with the same three survivors, 16, 17 and 91 of section 4 (working run from an
+export of that commit, build/scratch/head_mut2).
+
+The bar and the trial checks were seen to fail once on bad inputs (working
+run, scratch copies in build/scratch/src_bad_* and src_gr_bad_*). A scratch
+bench whose writes all end after D (D + 1 and D + 2 only) failed the bar, at
+1.0 ns on the 1.0 bench and at 0.909 ns on the grade bench. A scratch RTL in
+which a clear wins over a set in the same cycle lost the event in every trial
+that ends the write at D, and failed the lost-event check and the bar on both
+benches, and on the grade bench also the step-match case of a set meeting a
+write of 1. A second scratch RTL that clears the bit in that case but still
+raises irq failed the outcome check and the bar on the grade bench. The first
+failing line of each, at 0.909 ns on the grade bench, is given below.
+
+::
+
+   cut sweep    BENCH FAIL test=apb,seed=1 cycle 23189: apb: the event did not move across the clear; the trials do not cover the same cycle
+   clear wins   BENCH FAIL test=apb,seed=1 cycle 9138: event trial 1: OP_LAST was lost, neither left set nor seen on irq
+   irq raised   BENCH FAIL test=apb,seed=1 cycle 9138: event trial 1: OP_LAST delivered at pclk edge 1639 was cleared by the write that ended at 1639

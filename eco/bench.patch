@@ -1,6 +1,6 @@
 diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
---- orig/tb/m2l_tb.sv	2026-12-23 08:30:30.669875365 +0000
-+++ new/tb/m2l_tb.sv	2026-12-23 16:02:11.013532336 +0000
+--- orig/tb/m2l_tb.sv	2026-12-24 15:27:53.762187054 +0000
++++ new/tb/m2l_tb.sv	2026-12-24 15:27:53.770606674 +0000
 @@ -32,20 +32,23 @@
    // status handshake lag is at most 60 ns
    localparam real STATUS_SETTLE_NS = 100.0;
@@ -32,7 +32,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
  
    // tlast faults of one buffer or vector
    localparam int FAULT_NONE    = 0;
-@@ -679,6 +682,10 @@
+@@ -714,6 +717,10 @@
      apb_sample_edge = pclk_cycle;
      apb_accesses    = apb_accesses + 1;
      @(posedge pclk);
@@ -43,7 +43,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      apb_random = int'(xorshift(apb_random));
      psel    <= 1'b0;
      penable <= 1'b0;
-@@ -1015,6 +1022,74 @@
+@@ -1050,6 +1057,74 @@
      return mp_accept_cycle[(step + 1) * MP_BEATS] - mp_accept_cycle[step * MP_BEATS];
    endfunction
  
@@ -118,7 +118,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    // Beat 10 of step 7 holds entry 7 in S2 while step 6, which adds to the
    // local accumulator, has its last pass 3 result in S10 after its
    // accumulator read, so that read must be kept through the stall.
-@@ -1082,6 +1157,9 @@
+@@ -1117,6 +1192,9 @@
          end
        end
      end
@@ -128,7 +128,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      check_idle_status("stalls");
      apb_expect(ADDRESS_EVENT, EVENT_SWEEP_DONE, "stalls: EVENT");
    endtask
-@@ -1254,8 +1332,9 @@
+@@ -1289,8 +1367,9 @@
    endtask
  
    // With psel low the bus carries no transfer, whatever pwrite and paddr say.
@@ -140,7 +140,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      @(posedge pclk);
      foreach (targets[i]) begin
        psel    <= 1'b0;
-@@ -1269,16 +1348,18 @@
+@@ -1304,16 +1383,18 @@
      check_irq(1'b0, where);
      apb_expect(ADDRESS_EVENT, event_bits, {where, ": EVENT"});
      apb_expect(ADDRESS_IRQ_ENABLE, enable, {where, ": IRQ_ENABLE"});
@@ -159,8 +159,8 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
 +    apb_expect(ADDRESS_STEP_TARGET, target, {where, ": STEP_TARGET"});
    endtask
  
-   // A core event and a write of 1 to its EVENT bit are brought together,
-@@ -1374,8 +1455,10 @@
+   // A core event and a write of 1 to its EVENT bit are brought together. Each
+@@ -1523,8 +1604,10 @@
    endtask
  
    task automatic run_apb();
@@ -173,7 +173,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      logic [11:0] read_only [4] = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_STEP_COUNT};
      int          open_step;
      logic [31:0] expected;
-@@ -1383,7 +1466,7 @@
+@@ -1532,7 +1615,7 @@
      reset_at_start();
  
      // reset values
@@ -182,7 +182,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      check_irq(1'b0, "after reset");
  
      // unlisted addresses
-@@ -1391,19 +1474,27 @@
+@@ -1540,19 +1623,27 @@
        apb_read_error(unlisted[i]);
      end
  
@@ -217,7 +217,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      // writes to read-only and unlisted addresses change nothing
      foreach (read_only[i]) begin
        apb_write(read_only[i], 32'hFFFF_FFFF, 1'b1);
-@@ -1412,10 +1503,11 @@
+@@ -1561,10 +1652,11 @@
      foreach (unlisted[i]) begin
        apb_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
      end
@@ -231,7 +231,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      start_case("short");
      op_fault[1]  = FAULT_EARLY;
      mp_fault[2]  = FAULT_MISSING;
-@@ -1429,6 +1521,7 @@
+@@ -1578,6 +1670,7 @@
      op_limit   = (open_step + 1) * OP_WORDS;
      mp_limit   = (open_step + 1) * MP_BEATS;
      desc_limit = open_step + 1;
@@ -239,7 +239,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      do begin
        check_status_snapshot(0, "apb case");
        wait_ns(150.0);
-@@ -1446,12 +1539,12 @@
+@@ -1595,12 +1688,12 @@
      end
      wait_case_done();
      check_idle_status("apb case");
@@ -255,7 +255,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h1 << i, 1'b0, 1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        check_irq(1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h0, 1'b1, 1'b0, $sformatf("IRQ_ENABLE cleared after bit %0d", i));
-@@ -1460,22 +1553,439 @@
+@@ -1609,22 +1702,439 @@
  
      // EVENT write 1 to clear
      apb_write(ADDRESS_EVENT, 32'h0, 1'b0);
@@ -701,7 +701,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1521,12 +2031,13 @@
+@@ -1670,12 +2180,13 @@
      if (status !== 32'h0000_0001) begin
        fail($sformatf("after the reset: STATUS %h, expected 1 (BUSY, TAG 0, sweep closed)", status));
      end
@@ -717,7 +717,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1938,6 +2449,7 @@
+@@ -2087,6 +2598,7 @@
        "reset_min":  run_reset_min();
        "stallend":   run_stallend();
        "snapshot":   run_snapshot();

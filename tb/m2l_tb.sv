@@ -632,6 +632,41 @@ module m2l_tb;
     end
   end
 
+  // pclk edges at which irq last rose and fell
+  int irq_last_rise = -1;
+  int irq_last_fall = -1;
+  int irq_changes   = 0;
+  bit irq_level     = 1'b0;
+
+  always @(negedge pclk) begin : irq_edge_monitor
+    if ((irq === 1'b1) != irq_level) begin
+      if (irq === 1'b1) begin
+        irq_last_rise <= pclk_cycle;
+      end else begin
+        irq_last_fall <= pclk_cycle;
+      end
+      irq_changes <= irq_changes + 1;
+    end
+    irq_level <= irq === 1'b1;
+  end
+
+  // Last rising clk edge in ps, its number in `cycle`, and the step from the
+  // edge before. $realtime is copied to a real variable first, as in an
+  // expression Verilator keeps only its whole ns.
+  longint clk_rise_ps      = 0;
+  longint clk_rise_step_ps = 0;
+  int     clk_rise_cycle   = 0;
+
+  always @(posedge clk) begin : clk_edge_monitor
+    real    now;
+    longint now_ps;
+    now    = $realtime;
+    now_ps = longint'(now * 1000.0);
+    clk_rise_step_ps <= now_ps - clk_rise_ps;
+    clk_rise_ps      <= now_ps;
+    clk_rise_cycle   <= cycle + 1;
+  end
+
   // Watchdog: some stream must move within WATCHDOG_CYCLES
   int last_progress_cycle = 0;
   int watchdog_kick       = 0;
@@ -1281,94 +1316,208 @@ module m2l_tb;
     apb_expect(ADDRESS_IRQ_ENABLE, enable, {where, ": IRQ_ENABLE"});
   endtask
 
-  // A core event and a write of 1 to its EVENT bit are brought together,
-  // with the event moved in clk steps across the write. Each event must show,
-  // as a bit still set or as a pulse on irq.
+  // A core event and a write of 1 to its EVENT bit are brought together. Each
+  // trial delivers a probe event after a core reset, offers its own event so
+  // that it is delivered at a known edge D, and ends the write at D - 1 to
+  // D + 2. The bit must stay set when the write ends at or before the edge
+  // that delivers the event, and be cleared after a pulse on irq otherwise.
+  localparam int CLEAR_TRIALS = 20;
+
+  // Each delivery edge E requests the next snapshot, and the core answers a
+  // fixed number of clk cycles after its first clk edge past E. An event
+  // offered at clk edge c is therefore delivered at E + 3 for the first E with
+  // clk_edges_by(E) >= c + lag, where the lag is not known. A probe delivered
+  // at D bounds the lag to the clk edges of one request window, from
+  // clk_edges_by(D - 6) to clk_edges_by(D - 3). An event offered at the same
+  // place in a later window that is no narrower is delivered at the end of
+  // that window for every lag within the bounds.
+
+  // Rising clk edges at or before rising pclk edge `edge_index`. A clk edge at
+  // the same time is counted, as the design's clk flops take the old value of
+  // a signal that changes with pclk.
+  function automatic int clk_edges_by(input int edge_index);
+    longint pclk_ps;
+    longint offset;
+    pclk_ps = longint'(PCLK_PHASE * 1000.0) + longint'(edge_index - 1) * longint'(PCLK_PERIOD * 1000.0);
+    offset  = pclk_ps - clk_rise_ps;
+    if (offset >= 0) begin
+      return clk_rise_cycle + int'(offset / clk_rise_step_ps);
+    end
+    return clk_rise_cycle - int'((clk_rise_step_ps - 1 - offset) / clk_rise_step_ps);
+  endfunction
+
+  // Returns just after rising pclk edge `edge_index`.
+  task automatic wait_pclk_edge(input int edge_index, input string where);
+    @(negedge pclk);
+    if (pclk_cycle >= edge_index) begin
+      abort($sformatf("%s: pclk edge %0d has passed (now %0d)", where, edge_index, pclk_cycle));
+    end
+    while (pclk_cycle < edge_index - 1) begin
+      @(negedge pclk);
+    end
+    @(posedge pclk);
+  endtask
+
   task automatic event_meets_clear();
     logic [31:0] data;
-    int          trials;
-    int          base;
-    int          lag_ns;
-    int          write_pclk;
+    logic        error;
+    string       where;
+    string       outcome;
+    int          period_cycles;
+    int          offset;
+    int          probe_cycle;
+    int          probe_edge;
+    int          probe_width;
+    int          request;
+    int          event_cycle;
+    int          predicted;
+    int          delivery;
+    int          write_edge;
+    int          changes;
+    int          samples;
+    int          waited;
+    bit          kept_bit;
+    bit          keep_expected;
     int          kept;
     int          cleared;
-    int          irq_before;
-    real         release_ns;
-    int          buffers;
-    logic        error;
+    int          kept_at_delivery;
+    int          cleared_after;
     apb_write(ADDRESS_IRQ_ENABLE, EVENT_OP_LAST, 1'b0);
-    trials  = 21;
-    kept    = 0;
-    cleared = 0;
-    buffers = 0;
-    lag_ns  = 0;
-    for (int trial = -1; trial < trials; trial++) begin
+    period_cycles    = int'($ceil(3 * PCLK_PERIOD / clk_period));
+    kept             = 0;
+    cleared          = 0;
+    kept_at_delivery = 0;
+    cleared_after    = 0;
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      where  = $sformatf("event trial %0d", trial);
+      offset = trial % 4 - 1;
+
+      // both operator buffers free, each to end in a beat without op_tlast
       @(negedge clk);
-      if (trial == -1) begin
-        start_case("short");
-        op_limit   = 0;
-        mp_limit   = 0;
-        desc_limit = 0;
-      end else if (buffers == 2) begin
-        core_reset_restart("short", 1'b0, 1'b0);
-        buffers = 0;
-      end
+      core_reset_restart("short", 1'b0, 1'b0);
       foreach (op_fault[i]) begin
         op_fault[i] = FAULT_MISSING;
       end
-      base     = buffers * OP_WORDS;
-      op_limit = base + OP_WORDS - 1;
-      wait (op_generation == case_generation && op_index >= base + OP_WORDS - 1);
+      op_limit = OP_WORDS - 1;
+      wait (op_generation == case_generation && op_index >= OP_WORDS - 1);
+
+      // probe, offered in clk steps across one delivery period
       @(posedge pclk);
-      irq_before = irq_high_samples;
-      if (trial == -1) begin
-        @(negedge clk);
-        release_ns = $realtime;
-        op_limit   = base + OP_WORDS;
-        while (irq_high_samples == irq_before) begin
-          @(negedge pclk);
-        end
-        lag_ns = int'($realtime - release_ns);
-        $display("apb: OP_LAST reaches irq %0d ns after the offending beat is offered", lag_ns);
-      end else begin
-        // the write completes two pclk edges after its start
-        write_pclk = (lag_ns + 2) / 5 - 1;
-        if (write_pclk < 0) begin
-          write_pclk = 0;
-        end
-        fork
-          begin
-            wait_cycles(trial);
-            op_limit = base + OP_WORDS;
-          end
-          begin
-            repeat (write_pclk) @(posedge pclk);
-            apb_access_from_edge(ADDRESS_EVENT, 1'b1, EVENT_OP_LAST, data, error);
-            if (error !== 1'b0) begin
-              fail("EVENT write: pslverr high");
-            end
-          end
-        join
+      wait_cycles(1 + trial % period_cycles);
+      changes     = irq_changes;
+      probe_cycle = cycle;
+      op_limit    = 2 * OP_WORDS - 1;
+      waited      = 0;
+      while (irq_changes == changes && waited < 40) begin
+        @(posedge pclk);
+        waited = waited + 1;
       end
+      if (irq_changes == changes) begin
+        abort($sformatf("%s: the probe's OP_LAST raised no irq within %0d pclk edges", where, waited));
+      end
+      probe_edge  = irq_last_rise;
+      probe_width = clk_edges_by(probe_edge - 3) - clk_edges_by(probe_edge - 6);
+      apb_expect(ADDRESS_EVENT, EVENT_OP_LAST, {where, ": EVENT after the probe"});
+      apb_write_irq(ADDRESS_EVENT, EVENT_OP_LAST, 1'b1, 1'b0, {where, ": probe cleared"});
+
+      // the first later window that the buffer fill, the clear and the
+      // write leave time for and that is no narrower
+      request = probe_edge - 3;
+      do begin
+        request     = request + 3;
+        event_cycle = probe_cycle + clk_edges_by(request) - clk_edges_by(probe_edge - 3);
+        if (request > probe_edge + 3000) begin
+          abort($sformatf("%s: no request window of %0d clk edges after pclk edge %0d", where, probe_width,
+                          probe_edge));
+        end
+      end while (event_cycle < probe_cycle + OP_WORDS + 16 || request + offset < probe_edge + 20 ||
+                 clk_edges_by(request) - clk_edges_by(request - 3) < probe_width);
+      predicted  = request + 3;
+      write_edge = predicted + offset;
+
+      // the event offered at its place and the write ended at its edge
+      @(posedge pclk);
+      changes = irq_changes;
+      samples = irq_high_samples;
+      fork
+        begin
+          wait_until_cycle(event_cycle);
+          if (cycle != event_cycle || op_index != 2 * OP_WORDS - 1 || op_tvalid) begin
+            abort($sformatf("%s: event not ready at clk edge %0d (now %0d, op %0d)", where, event_cycle, cycle,
+                            op_index));
+          end
+          op_limit = 2 * OP_WORDS;
+        end
+        begin
+          wait_pclk_edge(write_edge - 2, where);
+          apb_access_from_edge(ADDRESS_EVENT, 1'b1, EVENT_OP_LAST, data, error);
+          if (error !== 1'b0) begin
+            fail($sformatf("%s: EVENT write with pslverr", where));
+          end
+          if (apb_sample_edge + 1 != write_edge) begin
+            abort($sformatf("%s: EVENT write ended at pclk edge %0d, planned %0d", where, apb_sample_edge + 1,
+                            write_edge));
+          end
+        end
+      join
       repeat (20) @(posedge pclk);
+
+      // outcome by the edge that delivered the event
       apb_read(ADDRESS_EVENT, data);
-      if (data[0]) begin
+      kept_bit = data[0];
+      outcome  = "cleared";
+      if (kept_bit) begin
+        outcome = "kept";
+      end
+      delivery = -1;
+      if (!kept_bit && irq_high_samples == samples) begin
+        fail($sformatf("%s: OP_LAST was lost, neither left set nor seen on irq", where));
+      end else if (irq_changes == changes) begin
+        fail($sformatf("%s: OP_LAST set with no irq rise, expected one at pclk edge %0d", where, predicted));
+      end else begin
+        delivery      = irq_last_rise;
+        keep_expected = write_edge <= delivery;
+        if (delivery != predicted) begin
+          fail($sformatf("%s: OP_LAST delivered at pclk edge %0d, expected %0d from the probe at %0d", where,
+                         delivery, predicted, probe_edge));
+        end
+        if (kept_bit && !keep_expected) begin
+          fail($sformatf("%s: OP_LAST delivered at pclk edge %0d was kept by the write that ended after it at %0d",
+                         where, delivery, write_edge));
+        end else if (!kept_bit && keep_expected) begin
+          fail($sformatf("%s: OP_LAST delivered at pclk edge %0d was cleared by the write that ended at %0d", where,
+                         delivery, write_edge));
+        end else if (keep_expected && irq_changes - changes != 1) begin
+          fail($sformatf("%s: irq changed %0d times, expected one rise at pclk edge %0d", where,
+                         irq_changes - changes, delivery));
+        end else if (!keep_expected && (irq_changes - changes != 2 || irq_last_fall != write_edge)) begin
+          fail($sformatf("%s: irq changed %0d times, last fall at pclk edge %0d, expected a pulse from %0d to %0d",
+                         where, irq_changes - changes, irq_last_fall, delivery, write_edge));
+        end
+      end
+      $display("apb %s: probe at pclk edge %0d, event offered at clk edge %0d, delivered at %0d, write at %0d, %s",
+               where, probe_edge, event_cycle, delivery, write_edge, outcome);
+      if (kept_bit) begin
         kept = kept + 1;
-        check_irq(1'b1, $sformatf("event trial %0d, OP_LAST kept", trial));
+        if (write_edge == delivery) begin
+          kept_at_delivery = kept_at_delivery + 1;
+        end
+        check_irq(1'b1, {where, ", OP_LAST kept"});
         apb_write(ADDRESS_EVENT, EVENT_OP_LAST, 1'b0);
       end else begin
         cleared = cleared + 1;
-        if (irq_high_samples == irq_before) begin
-          fail($sformatf("event trial %0d: OP_LAST was lost, neither left set nor seen on irq", trial));
+        if (write_edge == delivery + 1) begin
+          cleared_after = cleared_after + 1;
         end
       end
-      apb_expect(ADDRESS_EVENT, '0, $sformatf("event trial %0d: EVENT after clearing", trial));
-      check_irq(1'b0, $sformatf("event trial %0d, EVENT clear", trial));
-      buffers = buffers + 1;
+      apb_expect(ADDRESS_EVENT, '0, {where, ": EVENT after clearing"});
+      check_irq(1'b0, {where, ", EVENT clear"});
       kick_watchdog();
     end
     $display("apb: set against clear, %0d trials kept the bit and %0d cleared it after irq", kept, cleared);
-    if (kept < 2 || cleared < 2) begin
+    $display("apb: %0d kept it with the write at the delivery edge and %0d cleared it with the write one edge later",
+             kept_at_delivery, cleared_after);
+    if (kept < 2 || cleared < 2 || kept_at_delivery < 2 || cleared_after < 2) begin
       fail("apb: the event did not move across the clear; the trials do not cover the same cycle");
     end
   endtask

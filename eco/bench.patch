@@ -1,6 +1,6 @@
 diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
---- orig/tb/m2l_tb.sv	2026-12-24 15:03:59.785857319 +0000
-+++ new/tb/m2l_tb.sv	2026-12-24 15:03:59.789629460 +0000
+--- orig/tb/m2l_tb.sv	2026-12-24 16:16:25.948056121 +0000
++++ new/tb/m2l_tb.sv	2026-12-24 16:16:25.950936232 +0000
 @@ -35,20 +35,23 @@
    // core events up to 20 ns before the presetn release may still be reported
    localparam real PRESETN_REPORT_NS = 20.0;
@@ -32,7 +32,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
  
    // tlast faults of one buffer or vector
    localparam int FAULT_NONE    = 0;
-@@ -682,6 +685,10 @@
+@@ -717,6 +720,10 @@
      apb_sample_edge = pclk_cycle;
      apb_accesses    = apb_accesses + 1;
      @(posedge pclk);
@@ -43,7 +43,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      apb_random = int'(xorshift(apb_random));
      psel    <= 1'b0;
      penable <= 1'b0;
-@@ -1018,6 +1025,74 @@
+@@ -1053,6 +1060,74 @@
      return mp_accept_cycle[(step + 1) * MP_BEATS] - mp_accept_cycle[step * MP_BEATS];
    endfunction
  
@@ -118,7 +118,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    // Beat 10 of step 7 holds entry 7 in S2 while step 6, which adds to the
    // local accumulator, has its last pass 3 result in S10 after its
    // accumulator read, so that read must be kept through the stall.
-@@ -1085,6 +1160,9 @@
+@@ -1120,6 +1195,9 @@
          end
        end
      end
@@ -128,7 +128,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      check_idle_status("stalls");
      apb_expect(ADDRESS_EVENT, EVENT_SWEEP_DONE, "stalls: EVENT");
    endtask
-@@ -1257,8 +1335,9 @@
+@@ -1292,8 +1370,9 @@
    endtask
  
    // With psel low the bus carries no transfer, whatever pwrite and paddr say.
@@ -140,7 +140,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      @(posedge pclk);
      foreach (targets[i]) begin
        psel    <= 1'b0;
-@@ -1272,16 +1351,18 @@
+@@ -1307,16 +1386,18 @@
      check_irq(1'b0, where);
      apb_expect(ADDRESS_EVENT, event_bits, {where, ": EVENT"});
      apb_expect(ADDRESS_IRQ_ENABLE, enable, {where, ": IRQ_ENABLE"});
@@ -159,8 +159,8 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
 +    apb_expect(ADDRESS_STEP_TARGET, target, {where, ": STEP_TARGET"});
    endtask
  
-   // A core event and a write of 1 to its EVENT bit are brought together,
-@@ -1377,8 +1458,10 @@
+   // A core event and a write of 1 to its EVENT bit are brought together. Each
+@@ -1526,8 +1607,10 @@
    endtask
  
    task automatic run_apb();
@@ -173,7 +173,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      logic [11:0] read_only [4] = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_STEP_COUNT};
      int          open_step;
      logic [31:0] expected;
-@@ -1386,7 +1469,7 @@
+@@ -1535,7 +1618,7 @@
      reset_at_start();
  
      // reset values
@@ -182,7 +182,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      check_irq(1'b0, "after reset");
  
      // unlisted addresses
-@@ -1394,19 +1477,27 @@
+@@ -1543,19 +1626,27 @@
        apb_read_error(unlisted[i]);
      end
  
@@ -217,7 +217,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      // writes to read-only and unlisted addresses change nothing
      foreach (read_only[i]) begin
        apb_write(read_only[i], 32'hFFFF_FFFF, 1'b1);
-@@ -1415,10 +1506,11 @@
+@@ -1564,10 +1655,11 @@
      foreach (unlisted[i]) begin
        apb_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
      end
@@ -231,7 +231,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      start_case("short");
      op_fault[1]  = FAULT_EARLY;
      mp_fault[2]  = FAULT_MISSING;
-@@ -1432,6 +1524,7 @@
+@@ -1581,6 +1673,7 @@
      op_limit   = (open_step + 1) * OP_WORDS;
      mp_limit   = (open_step + 1) * MP_BEATS;
      desc_limit = open_step + 1;
@@ -239,7 +239,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
      do begin
        check_status_snapshot(0, "apb case");
        wait_ns(150.0);
-@@ -1449,12 +1542,12 @@
+@@ -1598,12 +1691,12 @@
      end
      wait_case_done();
      check_idle_status("apb case");
@@ -255,7 +255,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h1 << i, 1'b0, 1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        check_irq(1'b1, $sformatf("IRQ_ENABLE bit %0d", i));
        apb_write_irq(ADDRESS_IRQ_ENABLE, 32'h0, 1'b1, 1'b0, $sformatf("IRQ_ENABLE cleared after bit %0d", i));
-@@ -1463,22 +1556,439 @@
+@@ -1612,22 +1705,439 @@
  
      // EVENT write 1 to clear
      apb_write(ADDRESS_EVENT, 32'h0, 1'b0);
@@ -701,7 +701,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1524,12 +2034,13 @@
+@@ -1673,12 +2183,13 @@
      if (status !== 32'h0000_0001) begin
        fail($sformatf("after the reset: STATUS %h, expected 1 (BUSY, TAG 0, sweep closed)", status));
      end
@@ -717,7 +717,7 @@ diff -ruN orig/tb/m2l_tb.sv new/tb/m2l_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2054,6 +2565,7 @@
+@@ -2203,6 +2714,7 @@
        "reset_min":  run_reset_min();
        "stallend":   run_stallend();
        "snapshot":   run_snapshot();

@@ -144,8 +144,8 @@ Mutant                                   Outcome
 =======================================  =================================================
 17: lane 3 accumulator hold register,    caught by a new phase of test=stalls
 bit 2 lost on each edge without a read
-91: ``stall`` taken as 0 in the          survivor, argued to change no output, proof
-sequencer's step start                   undecided
+91: ``stall`` taken as 0 in the          survivor, argued to change no output, checked
+sequencer's step start                   in every bench cycle, proof undecided
 16: read enable of lane 2's working      survivor, argued to change no output, key step
 bank held at 1                           proved
 =======================================  =================================================
@@ -170,11 +170,63 @@ in S0 or an idle sequencer, and a stall at an edge comes from the condition
 two cycles earlier, when S0 to S2 could hold only entries 943 to 947 of pass
 3. Of those, only entry 947 carries a condition (the accumulator read of the
 emitter), and it is always met, because the emitter issues coefficient 35 in
-the edge after coefficient 34, which entry 932 already waited for. A formal
-proof of ``!(step_start && stall)`` on the whole block, set up on a scratch
-copy that is not kept in the repository, ran 25 minutes without a result, so
-the argument stands unproved. All 12 bench runs passed with that assertion
-added to a scratch copy of the sequencer.
+the edge after coefficient 34, which entry 932 already waited for.
+
+The property ``!(step_start && stall)`` is checked at every clk edge out of
+reset by tests/step_check/run.sh. The script builds the top-level testbench
+with a checker bound into the sequencer, runs the twelve runs of the design
+description at its own clk period, and requires BENCH PASS and no violation in
+each. A violation stops the run with $error. Sign-off does not let the bench
+reach inside the design, and its design check rejects the bind, so the checker
+is not a bench file of the design description. It never enters a sign-off run
+and therefore never enters gate simulation. The cycles checked in the working
+runs of the script (no argument, build/eco1/src and build/m2l_1100/src, with
+folders build/step_check/m2l, eco1 and m2l_1100) are given in the following
+table. No run had a violation.
+
+======================  ========  ========  ================
+Run                     1.0       1.1       Grade m2l_1100
+======================  ========  ========  ================
+test=workload           39,086    39,086    39,105
+test=random seed=1      12,721    12,721    12,471
+test=random seed=2      6,931     6,931     7,136
+test=stalls             35,206    74,251    74,281
+test=emitwait           23,781    23,781    23,825
+test=malformed          12,086    12,086    12,867
+test=apb                16,706    85,079    87,438
+test=reset_core         13,369    13,369    13,407
+test=reset_apb          12,344    12,344    12,364
+test=reset_min seed=3   169,641   169,641   173,548
+test=stallend           43,431    43,431    43,450
+test=snapshot           39,086    39,086    39,111
+Total                   424,388   531,806   539,003
+======================  ========  ========  ================
+
+On a scratch copy of 1.0 whose sequencer also raises the step start in a
+stalled cycle, the checker stopped test=stalls, test=emitwait and
+test=stallend, and the other nine runs passed. test=stalls stopped with this
+line:
+
+::
+
+   [581000] %Error: m2l_step_check.sv:21: Assertion failed in m2l_tb.dut.u_seq.u_step_check: step start and stall both high at 581000
+
+On a scratch copy of 1.0 with mutant 91 applied, all twelve runs passed with
+no violation and the cycle counts of 1.0.
+
+The proof is tried by tests/formal/seq_stall/run.sh on the sequencer, the stall
+unit, the broadcast spine (S1, S2 and the shadow stages that return
+sweep_done) and the emitter. Descriptors, buffer states, loader progress, bank
+data and le_tready are free, and scan enable is low. Each flop behind a clock
+gate is modelled as a flop of clk with the gate's enable, which is what the
+gate's latch passes when the enable comes from flops. In the working run (bash
+tests/formal/seq_stall/run.sh, build/formal/seq_stall), abc pdr reached no
+verdict in the 30 minutes allowed, and k-induction (smtbmc with Yices, depth
+24) failed its induction step from a state that the block cannot reach, so the
+script reports the proof as undecided and the argument stays unproved. The
+script also runs the proof on a sequencer that may start a step at any valid
+S0 entry, rather than only at entry 947 or when idle, and requires that run to
+fail, which it does at step 5.
 
 Mutant 16 reads the bank at edges where the lane requests no read. The lane
 loads its hold register only after a requested read, and data from any other

@@ -1,0 +1,148 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh  Proof that a step never starts under the spine stall
+# ============================================================================
+# The sequencer, the stall unit with its registered conditions, S1, S2 and the
+# shadow pipeline that returns sweep_done, and the emitter's read progress,
+# with descriptors, operator buffers, loader progress, bank data and le_tready
+# free and scan_en low. step_start && stall must never hold after a reset.
+# The same proof on a sequencer that may start a step at any valid S0 entry
+# must fail. An undecided proof exits with 2.
+set -euo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${1:-$root/build/formal/seq_stall}
+limit=${SEQ_STALL_SECONDS:-1800}
+rm -rf "$work"
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+files="m2l_pkg.sv m2l_seq.sv m2l_bcast.sv m2l_stall.sv m2l_leout.sv m2l_clock_gate.sv m2l_round.sv"
+
+# RTL copy without its concurrent assertions, which read_slang's formal front
+# end does not take, and with the property placed in the sequencer. A
+# weakened copy also gets one exact text replacement.
+make_copy() {
+  local folder=$1 file=$2 old=$3 new=$4 rtl_file
+  mkdir -p "$folder"
+  for rtl_file in $files; do
+    cp "$root/rtl/$rtl_file" "$folder/$rtl_file"
+  done
+  python3 - "$folder" "$file" "$old" "$new" <<'PYTHON'
+import pathlib
+import re
+import sys
+
+folder, file, old, new = sys.argv[1:]
+expected = {"m2l_seq.sv": 4, "m2l_bcast.sv": 1, "m2l_leout.sv": 3}
+for name, count in expected.items():
+    path = pathlib.Path(folder) / name
+    lines = path.read_text().splitlines()
+    kept = [line for line in lines if "assert property" not in line]
+    if len(lines) - len(kept) != count:
+        sys.exit(f"run.sh: expected {count} concurrent assertions in {name}")
+    path.write_text("\n".join(kept) + "\n")
+
+path = pathlib.Path(folder) / "m2l_seq.sv"
+lines = path.read_text().splitlines()
+end = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
+lines[end:end] = [
+    "  logic reset_seen = 1'b0;",
+    "  always_ff @(posedge clk) begin",
+    "    if (rst) begin",
+    "      reset_seen <= 1'b1;",
+    "    end",
+    "  end",
+    "  always_comb begin",
+    "    if (reset_seen && !rst) begin",
+    "      no_start_under_stall : assert (!(step_start && stall));",
+    "    end",
+    "  end",
+]
+path.write_text("\n".join(lines) + "\n")
+
+# Each flop behind a clock gate becomes a flop of clk with the gate's enable.
+# The enables come from flops and scan_en is low, so the latch of the gate
+# passes exactly the enable of the cycle before each edge.
+gate = re.compile(r"m2l_clock_gate\s+\w+\s*\(\s*\.clk\s*\(clk\),\s*\.enable\s*\((.*?)\),\s*"
+                  r"\.test_enable\s*\(scan_en\),\s*\.gated_clk\s*\((\w+)\)\s*\);", re.S)
+for name in ["m2l_seq.sv", "m2l_bcast.sv", "m2l_leout.sv"]:
+    path = pathlib.Path(folder) / name
+    text = path.read_text()
+    for enable, gated in gate.findall(text):
+        clocked = f"always_ff @(posedge {gated}) begin"
+        if clocked not in text:
+            sys.exit(f"run.sh: no flop on {gated} in {name}")
+        text = text.replace(clocked, f"always_ff @(posedge clk) if ({enable}) begin")
+    if re.search(r"posedge (?!clk\))", text):
+        sys.exit(f"run.sh: a flop in {name} is still on a gated clock")
+    path.write_text(text)
+
+if file:
+    path = pathlib.Path(folder) / file
+    text = path.read_text()
+    if text.count(old) != 1:
+        sys.exit(f"run.sh: the weakened text is not found once in {file}")
+    path.write_text(text.replace(old, new))
+PYTHON
+}
+
+prove() {
+  local name=$1 engine=$2 mode=$3 depth=$4 file=$5 old=$6 new=$7
+  local folder=$work/$name
+  make_copy "$folder/rtl" "$file" "$old" "$new"
+  local sources="$here/models.sv" rtl_file
+  for rtl_file in $files; do
+    sources="$sources $folder/rtl/$rtl_file"
+  done
+  cat > "$folder/$name.sby" <<EOF2
+[options]
+mode $mode
+depth $depth
+multiclock off
+timeout $limit
+
+[engines]
+$engine
+
+[script]
+read_slang --top seq_top $sources $here/seq_top.sv
+prep -top seq_top
+setattr -unset keep
+opt_clean
+EOF2
+  local status=0
+  local start=$SECONDS
+  (cd "$folder" && timeout $((limit + 120)) sby -f "$name.sby" > "$folder/sby.log" 2>&1) || status=$?
+  local verdict
+  verdict=$(grep -o "DONE ([A-Z]*" "$folder/sby.log" | tail -1 | sed 's/DONE (//' || true)
+  local step
+  step=$(grep -o "failed assertion .* step [0-9]*$" "$folder/sby.log" | grep -o "step [0-9]*$" | head -1 || true)
+  echo "${verdict:-NONE} (exit $status, $((SECONDS - start)) s${step:+, failed at $step})"
+  grep -o "engine_[0-9] (.*) \(returned\|did not return\).*" "$folder/sby.log" | sed 's/^/  /' || true
+}
+
+# Counter-run first: a step start at any valid S0 entry, not only at the last
+# pass 3 entry, must give a failing trace
+weak=$(prove any_entry "abc pdr" prove 24 m2l_seq.sv \
+  "assign at_boundary   = !active || (s0_valid && s0_pass_end && (s0_pass == 2'd3));" \
+  "assign at_boundary   = !active || s0_valid;")
+echo "step start at any entry (must fail): $weak"
+
+# k-induction ends undecided within a minute, so pdr alone sets the time
+result=$(prove start "abc pdr
+smtbmc yices" prove 24 "" "" "")
+echo "step start never under the spine stall: $result"
+
+if [[ $weak != FAIL* ]]; then
+  echo "STEP STALL PROOF FAIL: the counter-run did not fail"
+  exit 1
+elif [[ $result == PASS* ]]; then
+  echo "STEP STALL PROOF PASS"
+elif [[ $result == FAIL* ]]; then
+  echo "STEP STALL PROOF FAIL"
+  exit 1
+else
+  echo "STEP STALL PROOF UNDECIDED"
+  exit 2
+fi

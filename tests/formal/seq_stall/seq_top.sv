@@ -1,0 +1,190 @@
+// ============================================================================
+// seq_top.sv  Sequencer, spine stall and emitter for the step proof
+// ============================================================================
+
+module seq_top
+  import m2l_pkg::*;
+#(
+    parameter int LANES = 4
+) (
+    input  logic                   clk,
+    input  logic                   rst_in,
+    input  logic [31:0]            desc_data,
+    input  logic                   desc_valid,
+    input  logic [1:0]             buffer_full,
+    input  logic [LANES-1:0][5:0]  written_count,
+    input  logic [31:0]            s2_operator,
+    input  logic [LANES-1:0][63:0] emit_data,
+    input  logic                   le_tready
+);
+  // The synchronized reset changes only after a rising clk edge, as the
+  // reset synchronizer's flop does in the block
+  logic rst;
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
+
+  // Stall and S0
+  logic [LANES-1:0] stall_lane;
+  logic             stall_spine;
+  logic [5:0]       emit_progress;
+  logic             s0_valid;
+  logic [1:0]       s0_pass;
+  logic [9:0]       s0_entry;
+  logic [5:0]       s0_input_index;
+  logic [5:0]       s0_out_index;
+  logic             s0_row_start;
+  logic             s0_row_end;
+  logic             s0_conj;
+  logic             s0_first;
+  logic             s0_word_read;
+  logic             s0_buffer;
+  logic             s0_pass_end;
+  logic             s0_step_end;
+  logic             s0_sweep_end;
+  logic [7:0]       s0_tag;
+
+  // S1 and S2
+  logic             s1_valid;
+  logic             s1_word_read;
+  logic [7:0]       s1_word_address;
+  logic             s1_buffer;
+  logic [1:0]       s1_pass;
+  logic [5:0]       s1_source_index;
+  logic [5:0]       s1_out_index;
+  logic             s1_row_end;
+  logic             s1_first;
+  logic             s2_valid;
+  logic [1:0]       s2_pass;
+  logic [5:0]       s2_source_index;
+  logic [5:0]       s2_out_index;
+  logic             s2_row_end;
+  logic             s2_first;
+  logic [1:0]       s2_select;
+  logic             sweep_done;
+
+  m2l_stall #(
+      .LANES(LANES)
+  ) u_stall (
+      .clk               (clk),
+      .rst               (rst),
+      .stage_valid       ({s2_valid, s1_valid, s0_valid}),
+      .stage_pass        ({s2_pass, s1_pass, s0_pass}),
+      .stage_source_index({s2_source_index, s1_source_index, s0_input_index}),
+      .stage_out_index   ({s2_out_index, s1_out_index, s0_out_index}),
+      .stage_row_end     ({s2_row_end, s1_row_end, s0_row_end}),
+      .stage_first       ({s2_first, s1_first, s0_first}),
+      .written_count     (written_count),
+      .emit_progress     (emit_progress),
+      .stall_lane        (stall_lane),
+      .stall_spine       (stall_spine)
+  );
+
+  m2l_seq u_seq (
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (1'b0),
+      .stall          (stall_spine),
+      .desc_data      (desc_data),
+      .desc_valid     (desc_valid),
+      .desc_ready     (),
+      .buffer_full    (buffer_full),
+      .sweep_done     (sweep_done),
+      .s0_valid       (s0_valid),
+      .s0_pass        (s0_pass),
+      .s0_entry       (s0_entry),
+      .s0_input_index (s0_input_index),
+      .s0_out_index   (s0_out_index),
+      .s0_row_start   (s0_row_start),
+      .s0_row_end     (s0_row_end),
+      .s0_conj        (s0_conj),
+      .s0_first       (s0_first),
+      .s0_word_read   (s0_word_read),
+      .s0_buffer      (s0_buffer),
+      .s0_pass_end    (s0_pass_end),
+      .s0_step_end    (s0_step_end),
+      .s0_sweep_end   (s0_sweep_end),
+      .s0_tag         (s0_tag),
+      .step_active    (),
+      .descriptor_held(),
+      .sweep_open     (),
+      .desc_seq_event (),
+      .desc_rsvd_event()
+  );
+
+  // S1, S2 and the shadow pipeline that returns sweep_done
+  m2l_bcast u_bcast (
+      .clk             (clk),
+      .rst             (rst),
+      .scan_en         (1'b0),
+      .stall           (stall_spine),
+      .s0_valid        (s0_valid),
+      .s0_pass         (s0_pass),
+      .s0_entry        (s0_entry),
+      .s0_input_index  (s0_input_index),
+      .s0_out_index    (s0_out_index),
+      .s0_row_start    (s0_row_start),
+      .s0_row_end      (s0_row_end),
+      .s0_conj         (s0_conj),
+      .s0_first        (s0_first),
+      .s0_word_read    (s0_word_read),
+      .s0_buffer       (s0_buffer),
+      .s0_pass_end     (s0_pass_end),
+      .s0_step_end     (s0_step_end),
+      .s0_sweep_end    (s0_sweep_end),
+      .s0_tag          (s0_tag),
+      .s1_valid        (s1_valid),
+      .s1_word_read    (s1_word_read),
+      .s1_word_address (s1_word_address),
+      .s1_buffer       (s1_buffer),
+      .s1_pass         (s1_pass),
+      .s1_source_index (s1_source_index),
+      .s1_out_index    (s1_out_index),
+      .s1_row_end      (s1_row_end),
+      .s1_first        (s1_first),
+      .s2_valid        (s2_valid),
+      .s2_pass         (s2_pass),
+      .s2_source_index (s2_source_index),
+      .s2_out_index    (s2_out_index),
+      .s2_row_end      (s2_row_end),
+      .s2_first        (s2_first),
+      .s2_select       (s2_select),
+      .s2_operator     (s2_operator),
+      .hub_valid       (),
+      .hub_entry       (),
+      .hub_pass        (),
+      .hub_conj        (),
+      .hub_row_start   (),
+      .hub_row_end     (),
+      .hub_first       (),
+      .hub_read_addr   (),
+      .hub_out_index   (),
+      .port_busy       (),
+      .accumulator_read(),
+      .pass1_done      (),
+      .sweep_done      (sweep_done),
+      .pipeline_empty  (),
+      .last_tag        (),
+      .step_count      ()
+  );
+
+  // Emitter, whose read progress gates pass 3 of a sweep's first step
+  m2l_leout #(
+      .LANES(LANES)
+  ) u_leout (
+      .clk             (clk),
+      .rst             (rst),
+      .scan_en         (1'b0),
+      .sweep_done      (sweep_done),
+      .emit_read       (),
+      .emit_index      (),
+      .emit_data       (emit_data),
+      .le_tdata        (),
+      .le_tvalid       (),
+      .le_tlast        (),
+      .le_tready       (le_tready),
+      .emit_progress   (emit_progress),
+      .busy            (),
+      .sweep_done_event()
+  );
+endmodule

@@ -2,10 +2,6 @@
 # ============================================================================
 # run.sh  Bench runs with the step start check bound in
 # ============================================================================
-# Builds the top-level testbench of a design (1.0 by default, or a patched
-# copy such as build/eco1/src) with m2l_step_check bound into m2l_seq, runs
-# every run of its design.json from the project root, and requires BENCH
-# PASS and the checker's summary with no violation in each.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -15,7 +11,7 @@ cd "$root"
 rm -rf "$work"
 mkdir -p "$work"
 
-# Sources, runs and clk period from the design's own description
+# Sources, runs and clk period of the design or patched copy
 python3 - "$design/design.json" "$work" <<'PYTHON'
 import json
 import sys

@@ -2,12 +2,6 @@
 # ============================================================================
 # run.sh  Proof that a step never starts under the spine stall
 # ============================================================================
-# The sequencer, the stall unit with its registered conditions, S1, S2 and the
-# shadow pipeline that returns sweep_done, and the emitter's read progress,
-# with descriptors, operator buffers, loader progress, bank data and le_tready
-# free and scan_en low. step_start && stall must never hold after a reset.
-# The same proof on a sequencer that may start a step at any valid S0 entry
-# must fail. An undecided proof exits with 2.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)

@@ -98,11 +98,17 @@ from the periods. No check, expected value or tolerance was removed or widened
 line with the check that it serves). The same bench passes at 0.909 ns and at
 1.0 ns.
 
-The grade's testbench consists of the following files. They were locked
-before the implementation started, with eco/apply.py that the copy rule runs
-and the reference model (model/m2l_model.py, model/gen_cases.py) that writes
-the vectors, and signoff lock compares them on every run. A bench item that
-fails is listed in signoff/pending, never mended by changing a locked file.
+The grade's testbench consists of the following files. For release 1.2 they
+were locked before the implementation started, with eco/apply.py that the copy
+rule runs and the reference model (model/m2l_model.py, model/gen_cases.py)
+that writes the vectors, and signoff lock compared them on every run. Release
+1.2.1 revises the bench with the design unchanged, and only the limits of m2l
+and m2l_1100 are locked while it is made. The revised presetn check of
+test=reset_min, the set-against-clear trials of test=apb and the step-start
+checker are described in the m2l Verification Record, sections 4 to 6. The
+revised bench is to be locked again before the next change to speed, power or
+area. A bench item that fails is listed in signoff/pending, never mended by
+weakening the bench.
 
 ======================================  ============================================
 File                                    Part
@@ -396,18 +402,13 @@ the grade's layout and its swapped cells).
 
 The project keeps one list of open items, signoff/pending, whose rows
 signoff reads for every configuration (design review finding F4). The
-grade's row left it with the round of Run 29. The following items are open.
+grade's row left it with the round of Run 29. The bench weaknesses of the
+set-against-clear trials and of the presetn check were closed in release
+1.2.1 (m2l Verification Record, sections 5 and 6). The following items are
+open.
 
 * Paths and power through the macros rest on their abstract typical-only
   views and are estimates. The macro class is at +28.8 ps.
-* The set-against-clear trials of test=apb place their write from one
-  measured event lag. Run at 18 clk periods from 0.5 to 1.05 ns, they met
-  their own bar of two kept and two cleared at 0.909 and 1.0 ns but not at
-  0.7, 0.875, 0.925 and 1.05 ns, and the 1.1 bench misses it at 1.05 ns too.
-  The bench is locked with this weakness.
-* The presetn check of test=reset_min accepts a set EVENT when the last sweep
-  ended up to 140 ns before presetn's release, while the specification allows
-  20 ns. This is unchanged from 1.1 and locked with the bench.
 * The hand-off views of the grade were checked for port agreement with those
   of 1.0 but have not been used in a chip-level run.
 * The two northwest windows (0,10) and (0,11) were not reached by 48 drc

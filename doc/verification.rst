@@ -136,9 +136,9 @@ sign-off.
 =================================
 
 A second draw of mutants (``--seed 2``) on the release 1.1 copy left 3
-survivors, all in 1.0 logic. The 1.0 bench stays as released, so the answer
-went into the 1.1 bench patch after the release. Each survivor is listed in the
-following table.
+survivors, all in 1.0 logic. The 1.0 bench then stayed as released, so the
+answer went into the 1.1 bench patch after the release. Each survivor is listed
+in the following table.
 
 =======================================  =================================================
 Mutant                                   Outcome
@@ -180,10 +180,13 @@ description at its own clk period, and requires BENCH PASS and no violation in
 each. A violation stops the run with $error. Sign-off does not let the bench
 reach inside the design, and its design check rejects the bind, so the checker
 is not a bench file of the design description. It never enters a sign-off run
-and therefore never enters gate simulation. The cycles checked in the working
-runs of the script (no argument, build/eco1/src and build/m2l_1100/src, with
-folders build/step_check/m2l, eco1 and m2l_1100) are given in the following
-table. No run had a violation.
+and therefore never enters gate simulation, where the flat netlist has no
+m2l_seq to bind to in any case. make signoff runs the script on 1.0, 1.1 and
+the grade, and CI runs it on 1.0 (about one minute). A run without the
+checker's summary line fails, so a bind that finds no sequencer cannot pass.
+The cycles checked with the bench of release 1.2.1 (working run 34, the
+script on the project, build/eco1/src and build/m2l_1100/src) are given in the
+following table. No run had a violation.
 
 ======================  ========  ========  ================
 Run                     1.0       1.1       Grade m2l_1100
@@ -194,13 +197,13 @@ test=random seed=2      6,931     6,931     7,136
 test=stalls             35,206    74,251    74,281
 test=emitwait           23,781    23,781    23,825
 test=malformed          12,086    12,086    12,867
-test=apb                16,706    85,079    87,438
+test=apb                21,521    89,734    90,768
 test=reset_core         13,369    13,369    13,407
 test=reset_apb          12,344    12,344    12,364
-test=reset_min seed=3   169,641   169,641   173,548
+test=reset_min seed=3   192,666   192,666   196,573
 test=stallend           43,431    43,431    43,450
 test=snapshot           39,086    39,086    39,111
-Total                   424,388   531,806   539,003
+Total                   452,228   559,486   565,358
 ======================  ========  ========  ================
 
 On a scratch copy of 1.0 whose sequencer also raises the step start in a
@@ -220,7 +223,7 @@ unit, the broadcast spine (S1, S2 and the shadow stages that return
 sweep_done) and the emitter. Descriptors, buffer states, loader progress, bank
 data and le_tready are free, and scan enable is low. Each flop behind a clock
 gate is modelled as a flop of clk with the gate's enable, which is what the
-gate's latch passes when the enable comes from flops. In the working run (bash
+gate's latch passes when the enable comes from flops. In working run 34 (bash
 tests/formal/seq_stall/run.sh, build/formal/seq_stall), abc pdr reached no
 verdict in the 30 minutes allowed, and k-induction (smtbmc with Yices, depth
 24) failed its induction step from a state that the block cannot reach, so the
@@ -367,7 +370,7 @@ of the grade were made again on top of it with the same hunks, so three files
 of the grade's locked testbench change (m2l 1.1 GHz Speed Grade Plan, section
 3). Both patches apply without offset or fuzz. The bench was run on the 1.0
 RTL, on the release 1.1 copy (``make eco1-src``) and on the m2l_1100 copy at
-0.909 ns (``make m2l_1100-src``). The working runs were the following commands,
+0.909 ns (``make m2l_1100-src``). The working runs of run 34 were the following commands,
 from the project's root. The second draw of mutants adds ``--seed 2`` and
 ends the folder name with ``_s2``.
 
@@ -444,7 +447,7 @@ periods.
 
 test=apb was run at 18 clk periods on scratch Verilator builds of the 1.1 and
 grade benches, made with the options of sign-off's bench build and run from
-the project root with ``+test=apb +seed=1 +period_ns=P`` (working run, logs in
+the project root with ``+test=apb +seed=1 +period_ns=P`` (run 34, logs in
 build/scratch/new11/logs and build/scratch/newgr/logs, with the benches before
 the change in build/scratch/base11 and build/scratch/basegr). The periods are
 0.5, 0.55, 0.6, 0.65, 0.7, 0.75, 0.8, 0.825, 0.85, 0.875, 0.9, 0.909, 0.925,
@@ -482,17 +485,17 @@ periods in its step-match cases, whose delivery edges only the grade's patch
 derives from the periods (design review finding F1), and at none in the
 trials. Before the change the trials missed their bar at 0.75, 0.85 and 1.05
 ns in the 1.1 bench and at 0.7, 0.875, 0.925, 0.975 and 1.05 ns in the grade
-bench. The same working run also ran test=apb of the 1.0 and grade benches
+bench. Run 34 also ran test=apb of the 1.0 and grade benches
 at every period from 0.500 to 1.050 ns in steps of 1 ps (551 runs each), and
 all passed with the counts above.
 
-The twelve bench runs pass on all three copies (working run,
+The twelve bench runs pass on all three copies (run 34,
 ``signoff run signoff/m2l.toml --only lock,design,bench --out
 build/signoff/apb_bench -j 3``, and the same for m2l_eco1 and m2l_1100 into
 build/signoff/apb_bench_eco1 and build/signoff/apb_bench_1100). test=apb now
 simulates 22, 91 and 83 µs on 1.0, 1.1 and the grade at 0.909 ns, against 17,
 86 and 80 µs before, and the twelve runs take 7.2, 7.4 and 7.3 s. Coverage and
-mutants stay where they were (working run, ``--only coverage,mutants`` and
+mutants stay where they were (run 34, ``--only coverage,mutants`` and
 ``--only mutants --seed 2`` into build/signoff/apb_mutants*), as listed in the
 following table.
 
@@ -505,7 +508,7 @@ Grade, 0.909 ns  849/850, 231/232      30/30, 20/20          29/30, 19/20
 ===============  ====================  ====================  ====================
 
 The 1.0 bench of commit 266e7a6, before the change, gave the same seed 2 draw
-with the same three survivors, 16, 17 and 91 of section 4 (working run from an
+with the same three survivors, 16, 17 and 91 of section 4 (run 34, from an
 export of that commit, build/scratch/head_mut2).
 
 The bar and the trial checks were seen to fail once on bad inputs (working

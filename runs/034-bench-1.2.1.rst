@@ -85,7 +85,7 @@ Check                       m2l (1.0)           m2l_eco1 (1.1)      m2l_1100 (0.
 Bench runs                  12 of 12            12 of 12            12 of 12
 Lines, branches, seed 2     835/836, 223/224    849/850, 231/232    849/850, 231/232
 Mutants, seed 2             28/30, 19/20        29/30, 19/20        29/30, 19/20
-Gate simulation             24 of 24            24 of 24            GATESIM_1100
+Gate simulation             24 of 24            24 of 24            24 of 24
 Step checker, cycles        452,228             559,486             565,358
 ==========================  ==================  ==================  ==================
 

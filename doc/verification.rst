@@ -23,7 +23,8 @@ test=stalls                 findings R1, R2, R3 and R11: multipoles withheld at 
 test=emitwait               findings R4, R10 and R12: le_tready held low, multipoles sent only
                             after le_tlast
 test=malformed              misplaced and missing tlast, reserved bits and sequence errors
-test=apb                    every register, pslverr, RW1C against a set, irq timing
+test=apb                    every register, pslverr, RW1C against a set (section 6), irq
+                            timing
 test=reset_core             rst_n alone in mid-traffic, a transfer in the first cycle after
 test=reset_apb              presetn alone in mid-traffic
 test=reset_min seed=3       both resets at minimum length, alone and together, from random

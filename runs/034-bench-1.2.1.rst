@@ -20,8 +20,8 @@ The changes to the bench and its scripts are listed in the following table.
 ====================================  ====================================================
 Change                                Check
 ====================================  ====================================================
-test=reset_min, ``PRESETN_REPORT_NS``  EVENT set after presetn alone only when a sweep
-of 20 ns in place of 140 ns           ended at most 20 ns before the release. The design
+test=reset_min, bound of 20 ns        EVENT set after presetn alone only when a sweep
+in place of 140 ns                    ended at most 20 ns before the release. The design
                                       gives 20 ns - 2T (18.0 ns at 1.0 ns, 18.18 ns at
                                       0.909 ns), so the specification stands.
 test=reset_min, 12 added trials       Nine release presetn 5 to 29 ns after a held sweep
@@ -62,7 +62,7 @@ removed and one comment line changes, and the other hunks keep their text.
 Hunk (new line of the 1.0 bench)   Change
 =================================  ==================================================
 eco/bench.patch, 35                context now the new ``PRESETN_REPORT_NS`` lines
-eco/bench.patch, 1307               trailing context now the first line of the new
+eco/bench.patch, 1307              trailing context now the first line of the new
                                    trials' comment
 grade/bench.patch, 25              comment: "reset starts are swept", the events are
                                    no longer swept in clk steps

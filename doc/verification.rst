@@ -147,7 +147,7 @@ Mutant                                   Outcome
 17: lane 3 accumulator hold register,    caught by a new phase of test=stalls
 bit 2 lost on each edge without a read
 91: ``stall`` taken as 0 in the          survivor, argued to change no output, checked
-sequencer's step start                   in every bench cycle, proof undecided
+sequencer's step start                   in every bench cycle, proved
 16: read enable of lane 2's working      survivor, argued to change no output, key step
 bank held at 1                           proved
 =======================================  =================================================
@@ -219,19 +219,32 @@ line:
 On a scratch copy of 1.0 with mutant 91 applied, all twelve runs passed with
 no violation and the cycle counts of 1.0.
 
-The proof is tried by tests/formal/seq_stall/run.sh on the sequencer, the stall
-unit, the broadcast spine (S1, S2 and the shadow stages that return
-sweep_done) and the emitter. Descriptors, buffer states, loader progress, bank
-data and le_tready are free, and scan enable is low. Each flop behind a clock
-gate is modelled as a flop of clk with the gate's enable, which is what the
-gate's latch passes when the enable comes from flops. In working run 34 (bash
-tests/formal/seq_stall/run.sh, build/formal/seq_stall), abc pdr reached no
-verdict in the 30 minutes allowed, and k-induction (smtbmc with Yices, depth
-24) failed its induction step from a state that the block cannot reach, so the
-script reports the proof as undecided and the argument stays unproved. The
-script also runs the proof on a sequencer that may start a step at any valid
+The proof is run by tests/formal/seq_stall/run.sh on the sequencer, the stall
+unit, the broadcast spine (S1, S2 and the shadow stages that return sweep_done)
+and the emitter. Descriptors, buffer states, loader progress, bank data and
+le_tready are free, and scan enable is low. Each flop behind a clock gate is
+modelled as a flop of clk with the gate's enable, which is what the gate's
+latch passes when the enable comes from flops. The property is proved together
+with 21 helper invariants, each asserted and none assumed. They state that S0
+holds the state of its own position in an unstalled step (a table of the 960
+edges of the walk, built by the script from the sequencer's next-state rules),
+that S1 and S2 hold the positions one and two edges behind it, that the
+emitter's progress follows its read counters, that the held descriptor agrees
+with the sweep flags, that a sweep end past S0 finds the sequencer idle, the
+stages ahead of it empty and the emitter finished, and that while the emitter
+is unfinished the current or next step is a sweep's first, S0 has not passed
+entry 934 and no entry 947 is in S1 or S2. Four more tie the stall to this.
+Entry 932 of a first step waiting in S1 or S2 sets the registered condition,
+and in S2 also the spine stall, while the registered condition and the spine
+stall are set only when S0 is at least two and one edges short of entry 947. In
+run 37 (bash tests/formal/seq_stall/run.sh, build/formal/seq_stall),
+k-induction (smtbmc with Yices, depth 4) proved the property and every
+invariant in 5 s, and the script reported STEP STALL PROOF PASS. The script
+also runs the property alone on a sequencer that may start a step at any valid
 S0 entry, rather than only at entry 947 or when idle, and requires that run to
-fail, which it does at step 5.
+fail, which it does at step 5 (abc pdr). Without the invariants, abc pdr had
+reached no verdict in 30 minutes and k-induction had failed its induction step
+from a state that the block cannot reach (working run 34).
 
 Mutant 16 reads the bank at edges where the lane requests no read. The lane
 loads its hold register only after a requested read, and data from any other

@@ -6,7 +6,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${1:-$root/build/formal/seq_stall}
-limit=${SEQ_STALL_SECONDS:-1800}
+limit=${SEQ_STALL_SECONDS:-600}
 rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -82,16 +82,18 @@ PYTHON
 }
 
 prove() {
-  local name=$1 engine=$2 mode=$3 depth=$4 file=$5 old=$6 new=$7
+  local name=$1 top=$2 extra=$3 engine=$4 depth=$5 file=$6 old=$7 new=$8
   local folder=$work/$name
   make_copy "$folder/rtl" "$file" "$old" "$new"
   local sources="$here/models.sv" rtl_file
   for rtl_file in $files; do
     sources="$sources $folder/rtl/$rtl_file"
   done
+  # The walk tables become ROMs, whose words k-induction would take as free
+  # state, so they are mapped to logic.
   cat > "$folder/$name.sby" <<EOF2
 [options]
-mode $mode
+mode prove
 depth $depth
 multiclock off
 timeout $limit
@@ -100,8 +102,9 @@ timeout $limit
 $engine
 
 [script]
-read_slang --top seq_top $sources $here/seq_top.sv
-prep -top seq_top
+read_slang --top $top $sources $extra
+prep -top $top
+memory_map -rom-only
 setattr -unset keep
 opt_clean
 EOF2
@@ -118,14 +121,14 @@ EOF2
 
 # Counter-run first: a step start at any valid S0 entry, not only at the last
 # pass 3 entry, must give a failing trace
-weak=$(prove any_entry "abc pdr" prove 24 m2l_seq.sv \
+weak=$(prove any_entry seq_top "$here/seq_top.sv" "abc pdr" 24 m2l_seq.sv \
   "assign at_boundary   = !active || (s0_valid && s0_pass_end && (s0_pass == 2'd3));" \
   "assign at_boundary   = !active || s0_valid;")
 echo "step start at any entry (must fail): $weak"
 
-# k-induction ends undecided within a minute, so pdr alone sets the time
-result=$(prove start "abc pdr
-smtbmc yices" prove 24 "" "" "")
+# Property and helper invariants together by k-induction
+python3 "$here/walk.py" "$work/seq_walk.sv"
+result=$(prove start seq_proof "$work/seq_walk.sv $here/seq_top.sv $here/seq_proof.sv" "smtbmc yices" 4 "" "" "")
 echo "step start never under the spine stall: $result"
 
 if [[ $weak != FAIL* ]]; then

@@ -39,7 +39,8 @@ tests/step_check/run.sh               ``!(step_start && stall)`` at every clk ed
                                       sequencer; in make signoff on all three designs and
                                       in CI on 1.0
 tests/formal/seq_stall/run.sh         the same property on the sequencer, stall unit,
-                                      spine and emitter; undecided after 30 minutes
+                                      spine and emitter; undecided after 30 minutes in
+                                      this run, proved in run 37
 ====================================  ====================================================
 
 The checker could not be a bench file of the design description. With it in
@@ -131,10 +132,10 @@ passes it, because 25.8 ns lies inside its 140 ns.
 4 Not Checked
 =============
 
-The proof of ``!(step_start && stall)`` is undecided: abc pdr reached no
-verdict in 30 minutes, and k-induction at depth 24 failed its induction step
-from an unreachable state. The argument for mutant 91 stays unproved, with the
-checker's cycle counts above as its evidence. The 1.1 bench fails test=apb at
+In this run the proof of ``!(step_start && stall)`` was undecided: abc pdr
+reached no verdict in 30 minutes, and k-induction at depth 24 failed its
+induction step from an unreachable state. Run 37 later proved it with 21
+asserted helper invariants (m2l Verification Record, section 4). The 1.1 bench fails test=apb at
 14 of the 18 clk periods away from 1.0 ns in its step-match cases (design
 review finding F1, fixed only by the grade's patch), while its
 set-against-clear trials pass at every period.

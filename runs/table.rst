@@ -310,3 +310,48 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 33
+     - 2026-12-24
+     - make signoff in a clone of 266e7a6 on a replaced machine: 30 of 30 steps, SIGNOFF PASS m2l, m2l_eco1 and m2l_1100; 1.0, 1.1 and grade netlists and databases byte-identical to run 31; runs/signoff.csv unchanged (figures of m2l_1100)
+     - +17.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-
+   * - 34
+     - 2026-12-24
+     - bench of release 1.2.1 (presetn bound 20 ns, set-against-clear trials from each trial's delivery, step-start checker) on 1.0, 1.1 and the grade: 12 of 12 runs, gate simulation 24 of 24 on the netlists of run 33, second mutant draw unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 35
+     - 2026-12-24
+     - make signoff in a clean clone of 33929ef: 33 of 33 steps, SIGNOFF PASS m2l, m2l_eco1 and m2l_1100; 1.0, 1.1 and grade byte-identical to run 31 (figures of m2l_1100 at 909 ps)
+     - +17.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-
+   * - 36
+     - 2026-12-24
+     - ``signoff run signoff/m2l_1100.toml --release`` on the build of run 35: SIGNOFF PASS (30 passed), release 1.2.1
+     - +17.3
+     - 0.0
+     - +9.8
+     - 0
+     - 0
+     - \-
+   * - 37
+     - 2026-12-24
+     - proof that no step starts under the spine stall (tests/formal/seq_stall/run.sh): k-induction with 21 asserted invariants passes in 6 s, counter-run fails at step 5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

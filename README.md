@@ -31,6 +31,17 @@ SIGNOFF PASS for m2l, m2l_eco1 and m2l_1100 with the project's own checks
 passing on all three (30 of 30 steps); `signoff run signoff/m2l_1100.toml
 --release` on that build gave SIGNOFF PASS (run 32).
 
+**Release 1.2.1 strengthens the testbench with the design of 1.0, 1.1 and
+1.2 unchanged**: the presetn check of test=reset_min is held to the
+specification's 20 ns, the set-against-clear trials of test=apb place each
+write from the trial's own delivery, and a checker that no step starts under
+the spine stall runs in every cycle of the twelve bench runs (m2l Verification
+Record, sections 4 to 6). One `make signoff` in a clean clone of 33929ef (flow
+run 35) rebuilt 1.0, 1.1 and 1.2 byte-identical to run 31 and gave SIGNOFF PASS
+for all three with the project's own checks passing (33 of 33 steps);
+`signoff run signoff/m2l_1100.toml --release` on that build gave SIGNOFF PASS
+(run 36).
+
 ![Routed m2l_1100 block](doc/images/m2l_1100_routed.png)
 
 The picture is the routed grade of run 29, equal to 1.1 in every shape but
@@ -46,6 +57,7 @@ the round (run 27).
 | 1.0 | 9afcd9e (design files equal to 915c9ed) | flow run 16 (make signoff in a clean checkout of 915c9ed), repeated by run 17 at 9afcd9e | SIGNOFF PASS m2l, `--release` PASS (29 passed) |
 | 1.1 | e50f5e5 | flow run 22 (make signoff in a clean checkout of e50f5e5), the same databases as the working build of run 21 | SIGNOFF PASS m2l and m2l_eco1, `--release` PASS on m2l_eco1 (30 passed) |
 | 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
+| 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 
 After release 1.1, main changed only the 1.1 bench patch (a new phase of
 test=stalls, m2l Verification Record, section 4) and added review scripts. One
@@ -188,6 +200,21 @@ steps in make signoff with its hand-off views in build/handoff-1.2, and
 release 1.2 from one clean `make signoff` (run 31) with `--release` passing
 (run 32).
 
+Closed for release 1.2.1 (bench runs 34, release runs 35 and 36): the presetn
+check of test=reset_min holds a reported event to 20 ns before the release,
+the design's own bound being 20 ns less two clk periods, with twelve trials
+released on both sides of it (run 34, m2l Verification Record, section 5); the
+set-against-clear trials of test=apb meet their bar at all 18 clk periods from
+0.5 to 1.05 ns in the 1.1 and grade benches and check each trial's outcome
+against its own delivery edge (run 34, section 6); the property behind mutant
+91 of the second draw is checked in every clk cycle of the twelve runs on 1.0,
+1.1 and the grade with no violation (run 34, section 4) and proved on the
+sequencer, stall unit, spine and emitter by k-induction with 21 asserted
+helper invariants (tests/formal/seq_stall/run.sh, run 37, after the release
+commit); the summary
+paragraphs of the grade's scripts are gone; and release 1.2.1 from one clean
+`make signoff` (run 35) with `--release` passing (run 36).
+
 Open:
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
@@ -206,12 +233,6 @@ Open:
   endpoint, the operator buffer's data gate enable, is at +17.3 ps, 2.3 ps
   over the aim; a hold buffer on the fill-count branch would let two more
   cells take SLVT, and was not needed.
-* Weaknesses of the bench found at the grade's clock (run 25), locked in with
-  the grade's testbench: the
-  set-against-clear trials of test=apb meet their own cover bar at 0.909 and
-  1.0 ns but not at some other clk periods (0.7, 0.875, 0.925, 1.05 ns), and
-  the presetn check of test=reset_min accepts a set EVENT up to 140 ns after
-  the last sweep, where the specification allows 20 ns. Both are as in 1.1.
 * The sign-off bench allows twelve runs, all used by 1.0, so the step-match
   run of 1.1 is carried inside test=apb (also runnable alone as
   +test=stepmatch). The wrap of STEP_COUNT at 2^32 is checked only by the APB
@@ -229,10 +250,17 @@ Open:
   op_tready and op_tvalid; (0,11) holds only decaps and taps. No swapped cell
   lies in either.
 * A second draw of mutants (`--seed 2`) on 1.1 left two survivors in 1.0
-  logic, each argued in the m2l Verification Record (section 4) to change no
-  output: the sequencer's step start without the stall (proof undecided after
-  25 minutes) and a bank read enable held at 1 (its key step proved). A third
-  survivor now fails a new phase of test=stalls in the 1.1 bench patch.
+  logic that sign-off counts as survivors: the sequencer's step start without
+  the stall, now proved to change no output (run 37, see below), and a bank
+  read enable held at 1, argued in the m2l Verification Record (section 4) to
+  change no output with only its key step proved. A third survivor fails a new
+  phase of test=stalls in the 1.1 bench patch. The step-start checker runs
+  beside sign-off and not inside its bench check, because sign-off's design
+  check refuses a bench file that binds into the design (bench/inside) and the
+  RTL is not changed in this release.
+* The 1.1 bench (eco/bench.patch) fails test=apb at 14 of 18 clk periods away
+  from 1.0 ns in its step-match cases (design review finding F1), which only
+  the grade's patch fixes. The 1.1 bench is run at 1.0 ns only.
 * The hand-off views of 1.0, 1.1 and 1.2 were checked for port agreement and
   read back into OpenROAD, but have not been used in a chip-level run.
 
@@ -276,10 +304,25 @@ PASS  record       17 of 17 items passed, 0 s
 SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The commits after cc6d998 add the fault test of the round (with a test-only
+The commits after cc6d998 and before the bench of 1.2.1 add the fault test
+of the round (with a test-only
 setting in grade/eco_round.tcl that is unset in the round), the drc review of
 the 1.2 layout, pictures, records and documents; none changes what make
 signoff builds.
+
+Release 1.2.1 is commit 33929ef. One `make signoff` in a clean clone of it,
+with build/ linked to an empty folder and an empty HOME (flow run 35), rebuilt
+1.0, 1.1 and the grade byte-identical to run 31 and passed 33 of 33 steps,
+the step-start checker included. `signoff run signoff/m2l_1100.toml --release`
+on that build, with 33929ef checked out, gave:
+
+```
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+The commits after 33929ef add the proof of run 37 (also run by CI), records
+and documents; none changes what make signoff builds.
 
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and
@@ -295,8 +338,8 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
-| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0; then the grade: design copy, SRAM views, swap round (`make m2l_1100-eco`), `signoff` on m2l_1100 and the same checks with the SLVT fault test, its hand-off views in build/handoff-1.2 and their comparison with 1.0 (about 2 h 30 min) |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
+| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, step checker, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0; then the grade: design copy, SRAM views, swap round (`make m2l_1100-eco`), `signoff` on m2l_1100 and the same checks with the SLVT fault test, its hand-off views in build/handoff-1.2 and their comparison with 1.0 (about 2 h 30 min) |
 | `make m2l_1100-eco` | the grade's round on the 1.1 database: sign-off timing of the start, the choice of swaps, the round, final report and GDS under build/flow/results/asap7/m2l/grade1100, and eco/slack.tcl before and after |
 | `make m2l_1100-round-fault` | on a build of `make signoff`: the choice, class and round scripts on 8 bad and good inputs |
 | `make m2l_1100-images` | pictures of the grade's layout and of its swapped cells by class |
@@ -305,6 +348,8 @@ as signed off.
 | `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
 | `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`, `drc-review-1.1`), then draws of the 1.2 layout until the two northwest windows are reached or seeds 2 to 49 are drawn (`drc-review-1.2`), with the windows reached and what lies in the watched ones (a review, not a sign-off) |
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
+| `bash tests/step_check/run.sh [build/eco1/src or build/m2l_1100/src]` | the twelve bench runs with a checker bound into the sequencer that no step starts under the spine stall, with the cycles checked in each run |
+| `bash tests/formal/seq_stall/run.sh` | the proof behind mutant 91 that no step starts under the spine stall (SymbiYosys, about 10 s, exit 2 when undecided), with its failing counter-case |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
 | `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |
 | `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps (run 27) |

@@ -304,11 +304,10 @@ PASS  record       17 of 17 items passed, 0 s
 SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-The commits after cc6d998 and before the bench of 1.2.1 add the fault test
-of the round (with a test-only
-setting in grade/eco_round.tcl that is unset in the round), the drc review of
-the 1.2 layout, pictures, records and documents; none changes what make
-signoff builds.
+The commits after cc6d998 and before the bench of 1.2.1 add the fault test of
+the round (with a test-only setting in grade/eco_round.tcl that is unset in
+the round), the drc review of the 1.2 layout, pictures, records and documents;
+none changes what make signoff builds.
 
 Release 1.2.1 is commit 33929ef. One `make signoff` in a clean clone of it,
 with build/ linked to an empty folder and an empty HOME (flow run 35), rebuilt

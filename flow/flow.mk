@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_WORK    := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/m2l/base
 

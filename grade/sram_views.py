@@ -324,7 +324,7 @@ def write_views(kit_folder, out_folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/m2l_1100/sram_views", help="folder of the views")
-    parser.add_argument("--kit", help="kit Liberty folder (default $FLOW_HOME/platforms/asap7/lib/NLDM)")
+    parser.add_argument("--kit", help="kit Liberty folder (default $FLOW_HOME/platforms/asap7/lib/NLDM, FLOW_HOME /opt/orfs/flow when unset)")
     parser.add_argument("--check", metavar="VIEW", help="only check this view against --kit-file")
     parser.add_argument("--kit-file", help="the kit's Liberty file of the view given to --check")
     args = parser.parse_args()
@@ -337,10 +337,9 @@ def main():
         else:
             if args.kit:
                 kit_folder = pathlib.Path(args.kit)
-            elif os.environ.get("FLOW_HOME"):
-                kit_folder = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
             else:
-                sys.exit("sram_views: FLOW_HOME is not set and no --kit folder was given")
+                flow_home = os.environ.get("FLOW_HOME") or "/opt/orfs/flow"
+                kit_folder = pathlib.Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
             passed = write_views(kit_folder, pathlib.Path(args.out))
     except LibertyError as error:
         sys.exit(f"sram_views: {error}")

@@ -90,6 +90,7 @@ module m2l
   logic [LANES-1:0]       stall_lane;
   logic                   stall_spine;
   logic [LANES-1:0][5:0]  written_count;
+  logic                   vector_written;
   logic [5:0]             emit_progress;
 
   // S0 entry
@@ -150,6 +151,7 @@ module m2l
   // ==========================================================================
 
   logic [1:0]  buffer_full;
+  logic        step_done;
   logic        sweep_done;
   logic        step_active;
   logic        descriptor_held;
@@ -184,7 +186,10 @@ module m2l
       .desc_valid     (desc_valid),
       .desc_ready     (desc_ready),
       .buffer_full    (buffer_full),
+      .vector_written (vector_written),
+      .step_done      (step_done),
       .sweep_done     (sweep_done),
+      .pipeline_empty (pipeline_empty),
       .s0_valid       (s0_valid),
       .s0_pass        (s0_pass),
       .s0_entry       (s0_entry),
@@ -275,6 +280,7 @@ module m2l
       .port_busy       (port_busy),
       .accumulator_read(accumulator_read),
       .pass1_done      (pass1_done),
+      .step_done       (step_done),
       .sweep_done      (sweep_done),
       .pipeline_empty  (pipeline_empty),
       .last_tag        (last_tag),
@@ -298,20 +304,21 @@ module m2l
   m2l_mpload #(
       .LANES(LANES)
   ) u_mpload (
-      .clk          (clk),
-      .rst          (rst),
-      .scan_en      (scan_en),
-      .mp_tdata     (mp_tdata),
-      .mp_tvalid    (mp_tvalid),
-      .mp_tlast     (mp_tlast),
-      .mp_tready    (mp_tready),
-      .port_busy    (port_busy),
-      .pass1_done   (pass1_done),
-      .load_write   (load_write),
-      .load_index   (load_index),
-      .load_data    (load_data),
-      .written_count(written_count),
-      .mp_last_event(mp_last_event)
+      .clk           (clk),
+      .rst           (rst),
+      .scan_en       (scan_en),
+      .mp_tdata      (mp_tdata),
+      .mp_tvalid     (mp_tvalid),
+      .mp_tlast      (mp_tlast),
+      .mp_tready     (mp_tready),
+      .port_busy     (port_busy),
+      .pass1_done    (pass1_done),
+      .load_write    (load_write),
+      .load_index    (load_index),
+      .load_data     (load_data),
+      .written_count (written_count),
+      .vector_written(vector_written),
+      .mp_last_event (mp_last_event)
   );
 
   m2l_leout #(

@@ -65,6 +65,7 @@ module m2l_bcast
     output logic        port_busy,
     output logic        accumulator_read,
     output logic        pass1_done,
+    output logic        step_done,
     output logic        sweep_done,
     output logic        pipeline_empty,
 
@@ -264,8 +265,6 @@ module m2l_bcast
       end
     end
   end
-
-  logic step_done;
 
   // Working bank write of a pass 1 or pass 2 result
   assign port_busy = shadow_valid[WRITE_STAGE] && shadow_row_end[WRITE_STAGE] && (shadow_pass[WRITE_STAGE] != 2'd3) && !stall;

@@ -25,11 +25,13 @@ module m2l_mpload #(
     output logic [LANES-1:0][35:0] load_data,
 
     output logic [LANES-1:0][5:0]  written_count,
+    output logic                   vector_written,
     output logic                   mp_last_event
 );
 
   localparam int          LANE_BITS  = (LANES > 2) ? 2 : 1;
   localparam logic [4:0]  LAST_GROUP = 5'd17;
+  localparam logic [5:0]  VECTOR_COEFFICIENTS = 6'd36;
 
   // ==========================================================================
   // Beat counting
@@ -132,6 +134,26 @@ module m2l_mpload #(
 
     count_in_range : assert property (@(posedge clk) disable iff (rst) !(load_write[lane] && (written_count[lane] >= 6'd36)));
     vector_written : assert property (@(posedge clk) disable iff (rst) !(pass1_done && stage_valid[lane]));
+  end
+
+  // ==========================================================================
+  // Whole vector written
+  // ==========================================================================
+
+  // Set one edge after the last lane writes coefficient 35, and cleared with
+  // the counts when pass 1 has read the vector.
+  logic [LANES-1:0] lane_written;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_written
+    assign lane_written[lane] = (written_count[lane] == VECTOR_COEFFICIENTS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vector_written <= 1'b0;
+    end else begin
+      vector_written <= (&lane_written) && !pass1_done;
+    end
   end
 
 endmodule

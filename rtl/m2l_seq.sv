@@ -17,7 +17,10 @@ module m2l_seq
 
     // Step start conditions
     input  logic [1:0]  buffer_full,
+    input  logic        vector_written,
+    input  logic        step_done,
     input  logic        sweep_done,
+    input  logic        pipeline_empty,
 
     // S0 entry
     output logic        s0_valid,
@@ -137,6 +140,7 @@ module m2l_seq
   logic [7:0] tag_next;
 
   logic       start_allowed;
+  logic       source_ready;
   logic       at_boundary;
   logic       pass_end_next;
 
@@ -155,7 +159,11 @@ module m2l_seq
   endfunction
 
   // Step start
-  assign start_allowed = descriptor_held && buffer_full[next_buffer] && (!held_first || sweep_drained || sweep_done);
+  // A step follows the previous one without a gap only when its whole vector
+  // is written. Otherwise it waits for the previous step's last accumulator
+  // write, so that a source stall of its pass 1 never holds an older step.
+  assign source_ready  = vector_written || (!active && (pipeline_empty || step_done));
+  assign start_allowed = descriptor_held && buffer_full[next_buffer] && (!held_first || sweep_drained || sweep_done) && source_ready;
   assign at_boundary   = !active || (s0_valid && s0_pass_end && (s0_pass == 2'd3));
   assign step_start    = at_boundary && start_allowed;
 

@@ -145,7 +145,8 @@ if {!$any_tree} {
 # ----------------------------------------------------------------------------
 # Timing at the slow corner
 # ----------------------------------------------------------------------------
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set lib_dir $flow_home/platforms/asap7/lib/NLDM
 set lib_files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*.lib*]]
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   lappend lib_files $lib_dir/$macro.lib
@@ -163,7 +164,7 @@ if {[file exists $spef_file]} {
   read_spef $spef_file
   set parasitics "parasitics from $spef_file"
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  source $::flow_home/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   set parasitics "parasitics estimated from placement"
 }

@@ -54,7 +54,7 @@ cp grade/eco_round.tcl "$work/eco_round.tcl"
 round() {
   local name=$1 set=$2
   shift 2
-  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/grade/config.mk" \
+  make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" DESIGN_CONFIG="$root/grade/config.mk" \
     WORK_HOME="$work" FLOW_VARIANT=fault \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
     run RUN_SCRIPT="$work/eco_round.tcl" RUN_LOG_NAME_STEM="round_$name" \

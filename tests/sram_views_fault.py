@@ -58,9 +58,7 @@ def kit_clock_power(kit_text):
 
 
 def main():
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        sys.exit("sram_views_fault: FLOW_HOME is not set, so the kit's views cannot be read")
+    flow_home = os.environ.get("FLOW_HOME") or "/opt/orfs/flow"
     kit_folder = pathlib.Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
     kit = kit_folder / "fakeram_256x128.lib"
 

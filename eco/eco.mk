@@ -3,7 +3,8 @@
 # ============================================================================
 
 ECO_SRC     := build/eco1/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+# The bench patch of the step start comes after the locked 1.1 bench patch.
+ECO_PATCHES := eco/rtl.patch eco/bench.patch tb/step_start.patch
 ECO_BASE    := $(FLOW_RESULTS)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/m2l/eco1
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/m2l/eco1

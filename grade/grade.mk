@@ -8,9 +8,14 @@ GRADE_PERIOD   := 0.909
 
 .PHONY: m2l_1100-src m2l_1100-bench m2l_1100-bench-1000
 
-# The 1.1 patched copy with the grade's patches and its clock
+# The 1.1 patched copy with the grade's patches and its clock. The bench
+# patch of the step start follows, because the copy script applies exactly
+# the patches of 1.1 and the grade.
+STEP_START_PATCH := tb/step_start.patch
+
 m2l_1100-src:
 	$(PYTHON) grade/design_copy.py --out $(GRADE_SRC) --period $(GRADE_PERIOD)
+	patch -p1 --forward --no-backup-if-mismatch -s -d $(GRADE_SRC) < $(STEP_START_PATCH)
 
 # The grade's bench at 0.909 ns, and the same bench at 1.0 ns
 m2l_1100-bench: m2l_1100-src
@@ -18,6 +23,7 @@ m2l_1100-bench: m2l_1100-src
 
 m2l_1100-bench-1000:
 	$(PYTHON) grade/design_copy.py --out $(GRADE_SRC_1000) --period 1.0
+	patch -p1 --forward --no-backup-if-mismatch -s -d $(GRADE_SRC_1000) < $(STEP_START_PATCH)
 	signoff run signoff/m2l_1100.toml -D copy=$(GRADE_SRC_1000) --only lock,design,bench --out build/signoff/m2l_1100_bench_1000 -j 4
 
 # SRAM views without power of their own, and their fault test

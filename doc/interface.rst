@@ -132,11 +132,15 @@ edge T + 1.
 A step starts at a rising clk edge E, and the next descriptor, when it is
 offered, is accepted at edge E + 1. Entry e of the step, in pass p, is in S0 in
 the cycle that ends at edge E + 1 + e + 6 (p - 1), one cycle later for every
-frozen edge before it. When the next step's descriptor and operator buffer are
-ready, the next step starts at edge E + 960, or at edge E + 970 when it is the
-first step of a sweep that follows another sweep (m2l Multipole-to-Local
-Translation Engine, section 5). Each frozen edge of the step moves that start
-one cycle later.
+frozen edge before it, and the step's last local-accumulator write is at edge
+E + 970. When the next step's descriptor and operator buffer are ready, the
+next step starts at edge E + 960 or at edge W + 2, whichever is later, where W
+is the edge at which the last lane writes coefficient 35 of the next step's
+source vector, but not after edge E + 970, so that a source stall of the new
+step never holds an older step. The first step of a sweep that follows another
+sweep starts at edge E + 970 (m2l Multipole-to-Local Translation Engine,
+section 5). Each frozen edge of the step moves E + 960 and E + 970 one cycle
+later, and no step starts at a frozen edge.
 
 When the stall condition of an entry (m2l Multipole-to-Local Translation Engine,
 section 6.1) is unmet from the cycle that ends at edge S, in which the entry is

@@ -197,12 +197,16 @@ S10    local-accumulator add and write at the edge ending S10
 A pass cannot start until the previous pass has written its last result. The
 last entry of a pass is written at the edge ending its S9, and the first entry
 of the next pass is read at the edge ending its S3, so the sequencer leaves six
-bubbles between passes. A step issues 948 entries and 12 bubbles. Consecutive
-steps of one sweep follow without a gap. The first step of a sweep is issued
-only after the previous sweep's last accumulator write, so that the emitter can
-start (Design Review, finding R12). With the streams keeping up, a step takes
-960 cycles in a sweep and 970 at the start of a sweep, against the limit of
-1,050 cycles.
+bubbles between passes. A step issues 948 entries and 12 bubbles. A step of a
+sweep follows the previous step without a gap only when the loader reports its
+whole source vector written (``vector_written``, set at the edge after the last
+lane writes coefficient 35). Otherwise it is issued at the edge after
+``vector_written`` is set or at the previous step's last accumulator write,
+whichever comes first, so that a source stall of its pass 1 never holds an
+older step. The first step of a sweep is issued only after the previous
+sweep's last accumulator write, so that the emitter can start (Design Review,
+finding R12). With the streams keeping up, a step takes 960 cycles in a sweep
+and 970 at the start of a sweep, against the limit of 1,050 cycles.
 
 6 Stall and Stream Control
 ==========================

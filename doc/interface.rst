@@ -86,7 +86,9 @@ their descriptors. The block counts beats: ``op_tlast`` is expected on beat 255
 of each buffer and only there. A missing or misplaced ``op_tlast`` sets
 EVENT.OP_LAST and changes nothing else. ``op_tready`` is high while the buffer
 being filled is free, so the stream can run one buffer ahead of the step in
-progress.
+progress. A buffer becomes free at the edge that reads its word 236, which ends
+S1 of entry 944 of its step, and ``op_tready`` rises in the cycle after that
+edge.
 
 Words 237 to 255 of a buffer are never read, and their contents have no
 effect.
@@ -101,7 +103,8 @@ and 2 (b div LANES) + 1 of that lane's vector. Coefficient 2i lies in bits
 18 bits. The block counts beats, and ``mp_tlast`` is expected on the last beat
 of each vector only. A missing or misplaced ``mp_tlast`` sets EVENT.MP_LAST.
 The vector of step s + 1 is accepted only after pass 1 of step s has issued its
-last read, and ``mp_tready`` is low until then. Outside reset and that wait,
+last read, at the edge that ends S3 of entry 371. ``mp_tready`` is low until
+that edge and can be high from the cycle after it. Outside reset and that wait,
 ``mp_tready`` is low only while the lane of the next beat still holds a
 coefficient of its previous beat that is not yet written. A lane writes the
 two coefficients of a beat in the first two cycles after the beat is accepted
@@ -114,10 +117,13 @@ step runs is accepted at one beat a cycle.
 After the last step of a sweep, 18 x LANES beats leave the block. Lane 0's
 coefficients come first, two a beat in index order, then lane 1's and so on.
 Coefficient 2i lies in bits 47..0 and coefficient 2i + 1 in bits 95..48, each
-with the real part in the low 24 bits. The emitter reads one coefficient a cycle and
-offers a beat at most every third cycle, so a sweep of 72 beats leaves in about
-216 cycles. ``le_tlast`` is high on the last beat of
-the sweep, and EVENT.SWEEP_DONE is set when that beat is taken. While
+with the real part in the low 24 bits. The emitter reads the first coefficient
+at the second edge after the sweep's last local-accumulator write and offers
+the first beat from the sixth edge after that write, so that the beat can be
+taken at the seventh. With ``le_tready`` high the emitter offers one beat every
+third cycle on average, in pairs two cycles apart, so a sweep of 72 beats
+leaves in about 216 cycles. ``le_tlast`` is high on the last
+beat of the sweep, and EVENT.SWEEP_DONE is set when that beat is taken. While
 ``le_tvalid`` is low, ``le_tdata`` and ``le_tlast`` keep the values of the last
 beat offered, and they are 0 after reset.
 
@@ -140,15 +146,21 @@ source vector, but not after edge E + 970, so that a source stall of the new
 step never holds an older step. The first step of a sweep that follows another
 sweep starts at edge E + 970 (m2l Multipole-to-Local Translation Engine,
 section 5). Each frozen edge of the step moves E + 960 and E + 970 one cycle
-later, and no step starts at a frozen edge.
+later, and no step starts at a frozen edge. A step starts no earlier than the
+edge after its descriptor is accepted and the second edge after the last beat
+of its operator buffer is accepted (the buffer is full from the edge after
+that beat), and at the later of these two edges once the previous step has
+made its last local-accumulator write or after a core reset.
 
 When the stall condition of an entry (m2l Multipole-to-Local Translation Engine,
 section 6.1) is unmet from the cycle that ends at edge S, in which the entry is
 in S0, until the cycle that ends at edge R, and no other entry's condition is
 unmet, edges S + 2 to R + 2 are frozen and the step takes R - S + 1 cycles
 longer. A condition met by the cycle that ends at edge S freezes no edge. The
-accumulator condition for output k is met from the cycle after the edge at which
-the emitter reads coefficient k of the last lane.
+source condition for input index i is met from the cycle after the edge at
+which the last lane writes coefficient i, and the accumulator condition for
+output k from the cycle after the edge at which the emitter reads coefficient
+k of the last lane.
 
 For example, the pass 3 row end for output 30 (n = 7, m = 2) is step entry 872
 and is in S0 in the cycle that ends at edge E + 885. When the emitter of the
@@ -186,12 +198,13 @@ STEP_TARGET and EVENT.STEP_MATCH are added in release 1.1. In release 1.0,
 reads 0 and ignores writes. STEP_TARGET is 0 after presetn.
 
 BUSY is high while a descriptor is held, a step is in progress, the pipeline
-holds an entry or a sweep is being emitted. STATUS and STEP_COUNT have no
-reset value of their own in the pclk domain. They are loaded by every
-snapshot, and the first snapshot arrives within 60 ns after both resets have
-ended. STATUS, STEP_COUNT and EVENT bits 4:0 come from the core through the
-status handshake and lag the core by at most 60 ns. EVENT.STEP_MATCH is formed
-in the pclk domain at a delivery edge (section 3.1).
+holds an entry or a sweep is being emitted. A step completes at its last
+local-accumulator write. STATUS and STEP_COUNT have no reset value of their
+own in the pclk domain. They are loaded by every snapshot, and the first
+snapshot arrives within 60 ns after the later reset input rises. STATUS,
+STEP_COUNT and EVENT bits 4:0 come from the core through the status handshake
+and lag the core by at most 60 ns. EVENT.STEP_MATCH is formed in the pclk
+domain at a delivery edge (section 3.1).
 
 Outside both resets, a snapshot is delivered at every third rising pclk edge
 (clk at 1.0 GHz, pclk at 200 MHz). A reset of either domain can shift these
@@ -308,9 +321,12 @@ rst_n     32 clk cycles   Clears the core: operator buffers free, descriptor
                           dropped, sweep closed, loader and emitter empty,
                           pipeline empty, stall low. SRAM contents are kept
                           but never read before they are written again. The
-                          APB registers keep their values, and STATUS and
-                          STEP_COUNT show the cleared core after the next
-                          snapshot.
+                          APB registers keep their values. STATUS and
+                          STEP_COUNT keep their values until the first
+                          snapshot after the reset, which shows the cleared
+                          core, and TAG then reads 0 until a step completes.
+                          Core events up to 20 ns before rst_n falls may be
+                          lost.
 presetn   8 pclk cycles   Clears EVENT, IRQ_ENABLE, STEP_TARGET and ``irq``.
                           The core runs on, and core events while presetn is
                           asserted are lost. Core events up to 20 ns before

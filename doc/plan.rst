@@ -110,8 +110,10 @@ centre. Expansions use the Racah-normalized harmonics C(n,m) with the
 Condon-Shortley phase. A multipole coefficient is M(n,m) = sum of q r^n
 conj C(n,m), a local coefficient is L(j,k) = sum of q conj C(j,k) / r^(j+1),
 and both fold as X(n,-m) = (-1)^m conj X(n,m). Pass 1 holds conj D(n)[m,m']
-and pass 3 holds D(j)[k,k'], where D is the Wigner matrix of the rotation that
-turns the offset onto +z, with the factor (-1)^m' in each entry for m' < 0.
+and pass 3 holds D(j)[k',k] in the entry of output k that reads input k', where
+D is the Wigner matrix defined by C(n,m)(Q r) = sum over m' of
+D(n)[m,m'] C(n,m')(r) for the rotation Q = Ry(-theta) Rz(-phi) that turns the
+offset onto +z, with the factor (-1)^m' in each entry for m' < 0.
 Pass 2 holds (-1)^(j+k) (j+n)! / (sqrt((n-k)! (n+k)! (j-k)! (j+k)!) d^(j+n+1))
 2^(j+2-n) for the distance d.
 
@@ -266,8 +268,9 @@ therefore paired with a capture, as follows.
 The two operator SRAMs are used in turn. The fill writes 256 words into the
 next free buffer, and the buffer is full when its last word is written. A step
 starts only when its descriptor has been accepted and its buffer is full. The
-buffer becomes free again after the step's last word read. A single-port
-operator SRAM is never read and written in the same step.
+buffer becomes free at the step's last word read (word 236, at the edge ending
+S1 of entry 944), and ``op_tready`` rises in the cycle after that edge. A
+single-port operator SRAM is never read and written in the same step.
 
 6.4 Multipole loader
 --------------------

@@ -220,31 +220,69 @@ On a scratch copy of 1.0 with mutant 91 applied, all twelve runs passed with
 no violation and the cycle counts of 1.0.
 
 The proof is run by tests/formal/seq_stall/run.sh on the sequencer, the stall
-unit, the broadcast spine (S1, S2 and the shadow stages that return sweep_done)
-and the emitter. Descriptors, buffer states, loader progress, bank data and
-le_tready are free, and scan enable is low. Each flop behind a clock gate is
-modelled as a flop of clk with the gate's enable, which is what the gate's
-latch passes when the enable comes from flops. The property is proved together
-with 21 helper invariants, each asserted and none assumed. They state that S0
-holds the state of its own position in an unstalled step (a table of the 960
-edges of the walk, built by the script from the sequencer's next-state rules),
-that S1 and S2 hold the positions one and two edges behind it, that the
-emitter's progress follows its read counters, that the held descriptor agrees
-with the sweep flags, that a sweep end past S0 finds the sequencer idle, the
-stages ahead of it empty and the emitter finished, and that while the emitter
-is unfinished the current or next step is a sweep's first, S0 has not passed
-entry 934 and no entry 947 is in S1 or S2. Four more tie the stall to this.
-Entry 932 of a first step waiting in S1 or S2 sets the registered condition,
-and in S2 also the spine stall, while the registered condition and the spine
-stall are set only when S0 is at least two and one edges short of entry 947. In
-run 37 (bash tests/formal/seq_stall/run.sh, build/formal/seq_stall),
-k-induction (smtbmc with Yices, depth 4) proved the property and every
-invariant in 5 s, and the script reported STEP STALL PROOF PASS. The script
-also runs the property alone on a sequencer that may start a step at any valid
-S0 entry, rather than only at entry 947 or when idle, and requires that run to
-fail, which it does at step 5 (abc pdr). Without the invariants, abc pdr had
-reached no verdict in 30 minutes and k-induction had failed its induction step
-from a state that the block cannot reach (working run 34).
+unit, the broadcast spine (S1, S2, the hub and the shadow stages that return
+step_done and sweep_done), the multipole loader and the emitter. Descriptors,
+buffer states, the multipole stream, bank data and le_tready are free, and scan
+enable is low. Each flop behind a clock gate is modelled as a flop of clk with
+the gate's enable, which is what the gate's latch passes when the enable comes
+from flops. The property is proved together with 21 helper invariants, each
+asserted and none assumed. They state that S0 holds the state of its own
+position in an unstalled step (a table of the 960 edges of the walk, built by
+the script from the sequencer's next-state rules), that S1 and S2 hold the
+positions one and two edges behind it, that the emitter's progress follows its
+read counters, that the held descriptor agrees with the sweep flags, that a
+sweep end past S0 finds the sequencer idle, the stages ahead of it empty and
+the emitter finished, and that while the emitter is unfinished the current or
+next step is a sweep's first, S0 has not passed entry 934 and no entry 947 is
+in S1 or S2. Four more tie the stall to this. Entry 932 of a first step
+waiting in S1 or S2 sets the registered condition, and in S2 also the spine
+stall, while the registered condition and the spine stall are set only when S0
+is at least two and one edges short of entry 947. The script also runs the
+property alone on a sequencer that may start a step at any valid S0 entry,
+rather than only at entry 947 or when idle, and requires that run to fail. In
+that run written_count and vector_written are free inputs, which covers every
+loader, because with the loader attached such a start needs a whole vector
+written and abc pdr reached no verdict in 10 minutes (run 38). Without the invariants, abc pdr had reached no verdict in 30
+minutes and k-induction had failed its induction step from a state that the
+block cannot reach (working run 34).
+
+The step start waits for source_ready, so that a source stall never holds an
+entry of an older step. The second property states this directly. A step is
+in flight from the edge at which it is taken until its step_done, and while
+two steps are in flight no stage raises source_missing in the stall unit. It
+is proved in the same k-induction run as the first, with 13 further helper
+invariants. For every lane the coefficients written plus those in the staging
+register equal the beats taken, the beat counters are at zero while the loader
+waits for pass 1, and vector_written implies a count of 36 in every lane. A
+pass 1 entry in S1 or S2 whose source is missing has set the registered
+condition, and in S2 also the spine stall, so a pass 1 entry in the hub has its
+source. The last pass 1 entry, which reads coefficient 35, is in the hub only
+three edges after it left S0, so pass1_done finds every count at 36. Every step end past S0 lies
+ahead of the first entries of the step behind it, at most one is in the
+pipeline, the in-flight count is the active step plus that step end, and a
+step end behind an active step implies vector_written. The flags of the
+harness and the sequencer that note the first reset agree.
+
+The script runs the second property alone on a sequencer whose source_ready is
+1, which is the rule of release 1.2.1, and requires that run to fail. Its
+trace is the hang. The host resets the block, opens one sweep with both
+buffers full and sends one vector. The second step is taken at edge 970
+behind the last entry of the first, its entry 0 finds no source at edge 971,
+and from edge 973 on the spine stall holds the first step's last entry in the
+hub with no vector coming. A free search of that depth did not finish, so the
+host is scripted by assumptions and only edge 1000 is checked.
+
+The figures of both proofs and their counter-runs are given in the following
+table (run 38, bash tests/formal/seq_stall/run.sh, build/formal/seq_stall).
+
+===========================================  =============================  ======
+Run                                          Result                         Time
+===========================================  =============================  ======
+Step start at any entry (must fail)          FAIL at step 7, abc pdr        3 s
+Step start before its vector (must fail)     FAIL at step 1000, smtbmc      114 s
+Both properties with 34 helper invariants    PASS, k-induction at depth 4   16 s
+Whole script                                 STEP STALL PROOF PASS          134 s
+===========================================  =============================  ======
 
 Mutant 16 reads the bank at edges where the lane requests no read. The lane
 loads its hold register only after a requested read, and data from any other

@@ -355,3 +355,12 @@ something has a record of its own in this folder.
      - \-
      - \-
      - \-
+   * - 38
+     - 2026-12-25
+     - sequencer proofs on the mended step start (tests/formal/seq_stall/run.sh): both properties with 34 asserted invariants pass by k-induction in 16 s, counter-runs fail at step 7 and step 1000
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  Proof that a step never starts under the spine stall
+# run.sh  Step start and source stall proofs of the sequencer
 # ============================================================================
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,7 +11,7 @@ rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
-files="m2l_pkg.sv m2l_seq.sv m2l_bcast.sv m2l_stall.sv m2l_leout.sv m2l_clock_gate.sv m2l_round.sv"
+files="m2l_pkg.sv m2l_seq.sv m2l_bcast.sv m2l_stall.sv m2l_leout.sv m2l_mpload.sv m2l_clock_gate.sv m2l_round.sv"
 
 # RTL copy without its concurrent assertions, which read_slang's formal front
 # end does not take, and with the property placed in the sequencer. A
@@ -28,7 +28,7 @@ import re
 import sys
 
 folder, file, old, new = sys.argv[1:]
-expected = {"m2l_seq.sv": 4, "m2l_bcast.sv": 1, "m2l_leout.sv": 3}
+expected = {"m2l_seq.sv": 4, "m2l_bcast.sv": 1, "m2l_leout.sv": 3, "m2l_mpload.sv": 2}
 for name, count in expected.items():
     path = pathlib.Path(folder) / name
     lines = path.read_text().splitlines()
@@ -60,7 +60,7 @@ path.write_text("\n".join(lines) + "\n")
 # passes exactly the enable of the cycle before each edge.
 gate = re.compile(r"m2l_clock_gate\s+\w+\s*\(\s*\.clk\s*\(clk\),\s*\.enable\s*\((.*?)\),\s*"
                   r"\.test_enable\s*\(scan_en\),\s*\.gated_clk\s*\((\w+)\)\s*\);", re.S)
-for name in ["m2l_seq.sv", "m2l_bcast.sv", "m2l_leout.sv"]:
+for name in ["m2l_seq.sv", "m2l_bcast.sv", "m2l_leout.sv", "m2l_mpload.sv"]:
     path = pathlib.Path(folder) / name
     text = path.read_text()
     for enable, gated in gate.findall(text):
@@ -82,7 +82,7 @@ PYTHON
 }
 
 prove() {
-  local name=$1 top=$2 extra=$3 engine=$4 depth=$5 file=$6 old=$7 new=$8
+  local name=$1 top=$2 extra=$3 engine=$4 options=$5 file=$6 old=$7 new=$8
   local folder=$work/$name
   make_copy "$folder/rtl" "$file" "$old" "$new"
   local sources="$here/models.sv" rtl_file
@@ -93,8 +93,7 @@ prove() {
   # state, so they are mapped to logic.
   cat > "$folder/$name.sby" <<EOF2
 [options]
-mode prove
-depth $depth
+$options
 multiclock off
 timeout $limit
 
@@ -103,7 +102,7 @@ $engine
 
 [script]
 read_slang --top $top $sources $extra
-prep -top $top
+prep -top ${top%% *}
 memory_map -rom-only
 setattr -unset keep
 opt_clean
@@ -115,24 +114,42 @@ EOF2
   verdict=$(grep -o "DONE ([A-Z]*" "$folder/sby.log" | tail -1 | sed 's/DONE (//' || true)
   local step
   step=$(grep -o "failed assertion .* step [0-9]*$" "$folder/sby.log" | grep -o "step [0-9]*$" | head -1 || true)
-  echo "${verdict:-NONE} (exit $status, $((SECONDS - start)) s${step:+, failed at $step})"
+  local failed
+  failed=$(grep -o "Assert failed in [^:]*: [^ ]*" "$folder/sby.log" | head -1 | sed 's/.*: //' || true)
+  echo "${verdict:-NONE} (exit $status, $((SECONDS - start)) s${step:+, failed at $step}${failed:+, $failed})"
   grep -o "engine_[0-9] (.*) \(returned\|did not return\).*" "$folder/sby.log" | sed 's/^/  /' || true
 }
 
-# Counter-run first: a step start at any valid S0 entry, not only at the last
-# pass 3 entry, must give a failing trace
-weak=$(prove any_entry seq_top "$here/seq_top.sv" "abc pdr" 24 m2l_seq.sv \
+# Counter-run of the step start: a step start at any valid S0 entry, not
+# only at the last pass 3 entry, must give a failing trace
+weak=$(prove any_entry "seq_top -G LOADER=0" "$here/seq_top.sv" "abc pdr" "mode prove
+depth 24" m2l_seq.sv \
   "assign at_boundary   = !active || (s0_valid && s0_pass_end && (s0_pass == 2'd3));" \
   "assign at_boundary   = !active || s0_valid;")
 echo "step start at any entry (must fail): $weak"
 
-# Property and helper invariants together by k-induction
-python3 "$here/walk.py" "$work/seq_walk.sv"
-result=$(prove start seq_proof "$work/seq_walk.sv $here/seq_top.sv $here/seq_proof.sv" "smtbmc yices" 4 "" "" "")
-echo "step start never under the spine stall: $result"
+# Counter-run of the source stall: without the source_ready term the second
+# step starts behind the first before its vector is written. The trace is
+# about 970 edges long, so the host is scripted and only edge 1000 is
+# checked, because a free search of that depth does not finish in time.
+early=$(prove any_vector "seq_top -G HOST_WAITS=1" "$here/seq_top.sv" "smtbmc yices" "mode bmc
+depth 1001
+skip 1000" m2l_seq.sv \
+  "assign source_ready  = vector_written || (!active && (pipeline_empty || step_done));" \
+  "assign source_ready  = 1'b1;")
+echo "step start before its vector (must fail): $early"
 
-if [[ $weak != FAIL* ]]; then
-  echo "STEP STALL PROOF FAIL: the counter-run did not fail"
+# Both properties and the helper invariants together by k-induction
+python3 "$here/walk.py" "$work/seq_walk.sv"
+result=$(prove start seq_proof "$work/seq_walk.sv $here/seq_top.sv $here/seq_proof.sv" "smtbmc yices" "mode prove
+depth 4" "" "" "")
+echo "step start never under the spine stall, no source stall with two steps in flight: $result"
+
+if [[ $weak != FAIL*no_start_under_stall* ]]; then
+  echo "STEP STALL PROOF FAIL: the step start counter-run did not fail"
+  exit 1
+elif [[ $early != FAIL*no_source_stall_in_flight* ]]; then
+  echo "STEP STALL PROOF FAIL: the source stall counter-run did not fail"
   exit 1
 elif [[ $result == PASS* ]]; then
   echo "STEP STALL PROOF PASS"

@@ -1,5 +1,5 @@
 // ============================================================================
-// seq_proof.sv  Helper invariants for the step proof
+// seq_proof.sv  Helper invariants for the sequencer proofs
 // ============================================================================
 
 module seq_proof
@@ -13,7 +13,11 @@ module seq_proof
     input  logic [31:0]            desc_data,
     input  logic                   desc_valid,
     input  logic [1:0]             buffer_full,
-    input  logic [LANES-1:0][5:0]  written_count,
+    input  logic [71:0]            mp_tdata,
+    input  logic                   mp_tvalid,
+    input  logic                   mp_tlast,
+    input  logic [LANES-1:0][5:0]  free_written_count,
+    input  logic                   free_vector_written,
     input  logic [31:0]            s2_operator,
     input  logic [LANES-1:0][63:0] emit_data,
     input  logic                   le_tready
@@ -190,6 +194,116 @@ module seq_proof
       wait_spine : assert (!(s2_wait_row && (progress < DONE - 6'd1)) || u_top.u_stall.spine_stall_copy);
       registered_early : assert (!u_top.u_stall.condition_registered || (active && (slot <= LAST_SLOT - 10'd2)));
       spine_early : assert (!u_top.u_stall.spine_stall_copy || (active && (slot < LAST_SLOT)));
+    end
+  end
+
+  // ==========================================================================
+  // Loader counts
+  // ==========================================================================
+
+  localparam logic [4:0] LAST_GROUP = 5'd17;
+
+  logic [LANES-1:0] lane_full;
+
+  // Coefficients of a lane are counted as written or staged against the
+  // beats taken for it
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_count
+    logic [5:0] taken;
+    logic [5:0] staged;
+
+    assign taken = !u_top.gen_loader.u_mpload.load_allowed ? DONE
+                   : (6'(u_top.gen_loader.u_mpload.beat_group) << 1) + ((2'(lane) < u_top.gen_loader.u_mpload.beat_lane) ? 6'd2 : 6'd0);
+    assign staged = !u_top.gen_loader.u_mpload.stage_valid[lane] ? 6'd0
+                    : (u_top.gen_loader.u_mpload.gen_lane[lane].half ? 6'd1 : 6'd2);
+    assign lane_full[lane] = (u_top.written_count[lane] == DONE);
+
+    // The sum is taken in seven bits, because a six-bit sum wraps and lets
+    // the induction start from counts of 63
+    always_comb begin
+      if (checked) begin
+        loader_count : assert (7'(u_top.written_count[lane]) + 7'(staged) == 7'(taken));
+      end
+    end
+  end
+
+  always_comb begin
+    if (checked) begin
+      loader_group : assert (u_top.gen_loader.u_mpload.beat_group <= LAST_GROUP);
+      loader_closed : assert (u_top.gen_loader.u_mpload.load_allowed
+                              || ((u_top.gen_loader.u_mpload.beat_lane == 2'd0) && (u_top.gen_loader.u_mpload.beat_group == 5'd0)));
+      vector_whole : assert (!u_top.vector_written || (&lane_full));
+    end
+  end
+
+  // ==========================================================================
+  // Pass 1 sources against the registered stall
+  // ==========================================================================
+
+  function automatic logic source_present(input logic [5:0] index);
+    source_present = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_top.written_count[lane] <= index) begin
+        source_present = 1'b0;
+      end
+    end
+  endfunction
+
+  logic s1_missing;
+  logic s2_missing;
+  logic hub_pass1;
+
+  assign s1_missing = u_top.u_bcast.s1_valid && (u_top.u_bcast.s1_pass == 2'd1) && !source_present(u_top.u_bcast.s1_source_index);
+  assign s2_missing = u_top.u_bcast.s2_valid && (u_top.u_bcast.s2_pass == 2'd1) && !source_present(u_top.u_bcast.s2_source_index);
+  assign hub_pass1  = u_top.u_bcast.hub_valid && (u_top.u_bcast.hub_pass == 2'd1);
+
+  // The last pass 1 entry reads coefficient 35 and reaches the hub three
+  // edges after S0 leaves it
+  always_comb begin
+    if (checked) begin
+      missing_registered : assert (!(s1_missing || s2_missing) || u_top.u_stall.condition_registered);
+      missing_spine : assert (!s2_missing || u_top.u_stall.spine_stall_copy);
+      hub_source : assert (!hub_pass1 || source_present(u_top.u_bcast.hub_read_addr[5:0]));
+      hub_pass1_end : assert (!(hub_pass1 && u_top.u_bcast.hub_pass_end)
+                              || (active && (slot == 10'(PASS1_ENTRIES + 2)) && (u_top.u_bcast.hub_read_addr == 7'(COEFFICIENTS - 1))));
+    end
+  end
+
+  // ==========================================================================
+  // Steps in flight
+  // ==========================================================================
+
+  logic [10:1] step_end_valid;
+  logic [3:0]  step_end_count;
+  logic        step_end_behind;
+
+  assign step_end_valid = {u_top.u_bcast.shadow_valid & u_top.u_bcast.shadow_step_end,
+                           u_top.u_bcast.hub_valid && u_top.u_bcast.hub_step_end,
+                           u_top.u_bcast.s2_valid && u_top.u_bcast.s2_step_end,
+                           u_top.u_bcast.s1_valid && u_top.u_bcast.s1_step_end};
+
+  // A step end past S0 is ahead of the first entries of the step behind it
+  always_comb begin
+    step_end_count  = 4'd0;
+    step_end_behind = 1'b1;
+    for (int stage = 1; stage <= 10; stage++) begin
+      if (step_end_valid[stage]) begin
+        step_end_count  = step_end_count + 4'd1;
+        step_end_behind = step_end_behind && (!active || (slot < 10'(stage)));
+      end
+    end
+  end
+
+  // The wrapper and the sequencer each note the first reset
+  always_comb begin
+    reset_both : assert (u_top.reset_seen == u_top.u_seq.reset_seen);
+  end
+
+  always_comb begin
+    if (checked) begin
+      flight_count : assert (4'(u_top.steps_in_flight) == 4'(active) + step_end_count);
+      flight_single : assert (step_end_count <= 4'd1);
+      flight_behind : assert (step_end_behind);
+      flight_vector : assert (!(active && (step_end_count != 4'd0)) || u_top.vector_written);
     end
   end
 endmodule

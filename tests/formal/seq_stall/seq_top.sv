@@ -1,18 +1,24 @@
 // ============================================================================
-// seq_top.sv  Sequencer, spine stall and emitter for the step proof
+// seq_top.sv  Sequencer, spine, stall, loader and emitter for the proofs
 // ============================================================================
 
 module seq_top
   import m2l_pkg::*;
 #(
-    parameter int LANES = 4
+    parameter int LANES      = 4,
+    parameter bit LOADER     = 1'b1,
+    parameter bit HOST_WAITS = 1'b0
 ) (
     input  logic                   clk,
     input  logic                   rst_in,
     input  logic [31:0]            desc_data,
     input  logic                   desc_valid,
     input  logic [1:0]             buffer_full,
-    input  logic [LANES-1:0][5:0]  written_count,
+    input  logic [71:0]            mp_tdata,
+    input  logic                   mp_tvalid,
+    input  logic                   mp_tlast,
+    input  logic [LANES-1:0][5:0]  free_written_count,
+    input  logic                   free_vector_written,
     input  logic [31:0]            s2_operator,
     input  logic [LANES-1:0][63:0] emit_data,
     input  logic                   le_tready
@@ -23,6 +29,10 @@ module seq_top
   always_ff @(posedge clk) begin
     rst <= rst_in;
   end
+
+  // Loader progress
+  logic [LANES-1:0][5:0] written_count;
+  logic                  vector_written;
 
   // Stall and S0
   logic [LANES-1:0] stall_lane;
@@ -61,7 +71,11 @@ module seq_top
   logic             s2_row_end;
   logic             s2_first;
   logic [1:0]       s2_select;
+  logic             port_busy;
+  logic             pass1_done;
+  logic             step_done;
   logic             sweep_done;
+  logic             pipeline_empty;
 
   m2l_stall #(
       .LANES(LANES)
@@ -89,7 +103,10 @@ module seq_top
       .desc_valid     (desc_valid),
       .desc_ready     (),
       .buffer_full    (buffer_full),
+      .vector_written (vector_written),
+      .step_done      (step_done),
       .sweep_done     (sweep_done),
+      .pipeline_empty (pipeline_empty),
       .s0_valid       (s0_valid),
       .s0_pass        (s0_pass),
       .s0_entry       (s0_entry),
@@ -112,7 +129,7 @@ module seq_top
       .desc_rsvd_event()
   );
 
-  // S1, S2 and the shadow pipeline that returns sweep_done
+  // S1, S2 and the shadow pipeline that returns the step and sweep ends
   m2l_bcast u_bcast (
       .clk             (clk),
       .rst             (rst),
@@ -159,11 +176,12 @@ module seq_top
       .hub_first       (),
       .hub_read_addr   (),
       .hub_out_index   (),
-      .port_busy       (),
+      .port_busy       (port_busy),
       .accumulator_read(),
-      .pass1_done      (),
+      .pass1_done      (pass1_done),
+      .step_done       (step_done),
       .sweep_done      (sweep_done),
-      .pipeline_empty  (),
+      .pipeline_empty  (pipeline_empty),
       .last_tag        (),
       .step_count      ()
   );
@@ -187,4 +205,83 @@ module seq_top
       .busy            (),
       .sweep_done_event()
   );
+
+  // ==========================================================================
+  // Loader
+  // ==========================================================================
+
+  // Without the loader, written_count and vector_written are free, which
+  // covers every loader behaviour and keeps the step start counter-run short
+  if (LOADER) begin : gen_loader
+    m2l_mpload #(
+        .LANES(LANES)
+    ) u_mpload (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (1'b0),
+        .mp_tdata      (mp_tdata),
+        .mp_tvalid     (mp_tvalid),
+        .mp_tlast      (mp_tlast),
+        .mp_tready     (),
+        .port_busy     (port_busy),
+        .pass1_done    (pass1_done),
+        .load_write    (),
+        .load_index    (),
+        .load_data     (),
+        .written_count (written_count),
+        .vector_written(vector_written),
+        .mp_last_event ()
+    );
+  end else begin : gen_free_loader
+    assign written_count  = free_written_count;
+    assign vector_written = free_vector_written;
+  end
+
+  // ==========================================================================
+  // Source stall against steps in flight
+  // ==========================================================================
+
+  // Steps taken and not yet completed. A step is in flight from its start
+  // until its last entry leaves S10.
+  logic       reset_seen = 1'b0;
+  logic [1:0] steps_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen      <= 1'b1;
+      steps_in_flight <= 2'd0;
+    end else begin
+      steps_in_flight <= steps_in_flight + 2'(u_seq.step_taken) - 2'(step_done);
+    end
+  end
+
+  if (LOADER) begin : gen_source_check
+    always_comb begin
+      if (reset_seen && !rst && (steps_in_flight >= 2'd2)) begin
+        no_source_stall_in_flight : assert (!(|u_stall.source_missing));
+      end
+    end
+  end
+
+  // Scripted host of the source stall counter-run: one reset, one open sweep
+  // with both buffers full, and one vector only
+  if (HOST_WAITS) begin : gen_host
+    logic vector_sent = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        vector_sent <= 1'b0;
+      end else if (gen_loader.u_mpload.beat_accept && gen_loader.u_mpload.last_beat) begin
+        vector_sent <= 1'b1;
+      end
+    end
+
+    always_comb begin
+      host_reset : assume (rst_in == !reset_seen);
+      host_descriptor : assume (desc_valid && !desc_data[1]);
+      host_buffers : assume (buffer_full == 2'b11);
+      host_vector : assume (mp_tvalid == !vector_sent);
+      host_emitter : assume (le_tready);
+    end
+  end
 endmodule

@@ -33,6 +33,7 @@ step model         python3 -m pytest -q model
 step function      signoff run signoff/m2l.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 step fourstate     bash tests/fourstate/run.sh
 step step_check    bash tests/step_check/run.sh
+step step_order    bash tests/step_order/run.sh .
 step seq_proof     bash tests/formal/seq_stall/run.sh
 
 # 1.1 GHz grade: its bench at 0.909 ns and the SRAM view check

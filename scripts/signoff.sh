@@ -43,6 +43,7 @@ step scan      bash scripts/scan_flush.sh "$results/6_final.v"
 step fourstate bash tests/fourstate/run.sh "$results/6_final.v"
 step step_check bash tests/step_check/run.sh
 step step_order bash tests/step_order/run.sh .
+step seq_proof  bash tests/formal/seq_stall/run.sh
 step targets   env M2L_TARGETS_ODB="$results/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_targets.tcl
 step floorplan env M2L_CHECK_ODB="$results/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
 step handoff   make handoff

@@ -364,3 +364,12 @@ something has a record of its own in this folder.
      - \-
      - \-
      - \-
+   * - 39
+     - 2026-12-25
+     - accumulator hold proof on the mended step start (tests/formal/seq_stall/run.sh): four properties with 40 asserted invariants pass by k-induction in 13 s, the new counter-run on the release 1.2.1 step start fails at step 2000, script 204 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

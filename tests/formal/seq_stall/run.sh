@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  Step start and source stall proofs of the sequencer
+# run.sh  Step start, source stall and accumulator hold proofs
 # ============================================================================
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -115,10 +115,35 @@ EOF2
   local step
   step=$(grep -o "failed assertion .* step [0-9]*$" "$folder/sby.log" | grep -o "step [0-9]*$" | head -1 || true)
   local failed
-  failed=$(grep -o "Assert failed in [^:]*: [^ ]*" "$folder/sby.log" | head -1 | sed 's/.*: //' || true)
+  failed=$(grep -o "Assert failed in [^:]*: [^ ]*" "$folder/sby.log" | sed 's/.*: //' | paste -sd ' ' || true)
   echo "${verdict:-NONE} (exit $status, $((SECONDS - start)) s${step:+, failed at $step}${failed:+, $failed})"
   grep -o "engine_[0-9] (.*) \(returned\|did not return\).*" "$folder/sby.log" | sed 's/^/  /' || true
 }
+
+# Release 1.2.1 rule of the step start, and the two long counter-runs on it
+# in the background while the short runs go ahead
+pre_mend_old="assign source_ready  = vector_written || (!active && (pipeline_empty || step_done));"
+pre_mend_new="assign source_ready  = 1'b1;"
+
+# Counter-run of the source stall: without the source_ready term the second
+# step starts behind the first before its vector is written. The trace is
+# about 970 edges long, so the host is scripted and only edge 1000 is
+# checked, because a free search of that depth does not finish in time.
+prove any_vector "seq_top -G HOST_WAITS=1" "$here/seq_top.sv" "smtbmc yices" "mode bmc
+depth 1001
+skip 1000" m2l_seq.sv "$pre_mend_old" "$pre_mend_new" > "$work/any_vector.txt" &
+early_job=$!
+
+# Counter-run of the accumulator hold on the same rule. The host sends two
+# vectors and the first eight beats of a third. The third step starts behind
+# the second, a non-first step, and pass 1 stalls at coefficient 5 while the
+# second step's last row end has just been read in S9. Writing the VCD of
+# this trace takes about 90 s, so only the witness file is kept.
+prove later_step "seq_top -G HOST_WAITS=1 -G HOST_BEATS=152" "$here/seq_top.sv" "smtbmc yices" "mode bmc
+depth 2001
+skip 2000
+vcd off" m2l_seq.sv "$pre_mend_old" "$pre_mend_new" > "$work/later_step.txt" &
+later_job=$!
 
 # Counter-run of the step start: a step start at any valid S0 entry, not
 # only at the last pass 3 entry, must give a failing trace
@@ -126,30 +151,29 @@ weak=$(prove any_entry "seq_top -G LOADER=0" "$here/seq_top.sv" "abc pdr" "mode 
 depth 24" m2l_seq.sv \
   "assign at_boundary   = !active || (s0_valid && s0_pass_end && (s0_pass == 2'd3));" \
   "assign at_boundary   = !active || s0_valid;")
-echo "step start at any entry (must fail): $weak"
 
-# Counter-run of the source stall: without the source_ready term the second
-# step starts behind the first before its vector is written. The trace is
-# about 970 edges long, so the host is scripted and only edge 1000 is
-# checked, because a free search of that depth does not finish in time.
-early=$(prove any_vector "seq_top -G HOST_WAITS=1" "$here/seq_top.sv" "smtbmc yices" "mode bmc
-depth 1001
-skip 1000" m2l_seq.sv \
-  "assign source_ready  = vector_written || (!active && (pipeline_empty || step_done));" \
-  "assign source_ready  = 1'b1;")
-echo "step start before its vector (must fail): $early"
-
-# Both properties and the helper invariants together by k-induction
+# All properties and the helper invariants together by k-induction
 python3 "$here/walk.py" "$work/seq_walk.sv"
 result=$(prove start seq_proof "$work/seq_walk.sv $here/seq_top.sv $here/seq_proof.sv" "smtbmc yices" "mode prove
 depth 4" "" "" "")
-echo "step start never under the spine stall, no source stall with two steps in flight: $result"
+
+wait $early_job || true
+wait $later_job || true
+early=$(cat "$work/any_vector.txt")
+later=$(cat "$work/later_step.txt")
+echo "step start at any entry (must fail): $weak"
+echo "step start before its vector (must fail): $early"
+echo "later step's pass 3 entries under the stall (must fail): $later"
+echo "step start never under the spine stall, no source stall with two steps in flight, no later step's pass 3 entry in S4 to S10 under the stall, accumulator hold never set: $result"
 
 if [[ $weak != FAIL*no_start_under_stall* ]]; then
   echo "STEP STALL PROOF FAIL: the step start counter-run did not fail"
   exit 1
 elif [[ $early != FAIL*no_source_stall_in_flight* ]]; then
   echo "STEP STALL PROOF FAIL: the source stall counter-run did not fail"
+  exit 1
+elif [[ $later != FAIL*no_later_pass3_under_stall* || $later != FAIL*accum_hold_clear* ]]; then
+  echo "STEP STALL PROOF FAIL: the accumulator hold counter-run did not fail"
   exit 1
 elif [[ $result == PASS* ]]; then
   echo "STEP STALL PROOF PASS"

@@ -306,4 +306,59 @@ module seq_proof
       flight_vector : assert (!(active && (step_end_count != 4'd0)) || u_top.vector_written);
     end
   end
+
+  // ==========================================================================
+  // Pass 3 entries past S0 against the stall
+  // ==========================================================================
+
+  localparam logic [9:0] PASS3_SLOT = 10'(PASS1_ENTRIES + PASS2_ENTRIES + 2 * PASS_GAP);
+
+  logic [10:1] stage_pass3;
+  logic [10:1] stage_first;
+  logic [10:1] stage_placed;
+  logic        origin_condition;
+  logic        origin_registered;
+  logic        origin_spine;
+
+  assign stage_pass3 = {u_top.u_bcast.shadow_valid[10] && (u_top.s10_pass == 2'd3),
+                        u_top.u_bcast.shadow_valid[9] && (u_top.u_bcast.shadow_pass[9] == 2'd3),
+                        u_top.u_bcast.shadow_valid[8] && (u_top.u_bcast.shadow_pass[8] == 2'd3),
+                        u_top.u_bcast.shadow_valid[7] && (u_top.u_bcast.shadow_pass[7] == 2'd3),
+                        u_top.u_bcast.shadow_valid[6] && (u_top.u_bcast.shadow_pass[6] == 2'd3),
+                        u_top.u_bcast.shadow_valid[5] && (u_top.u_bcast.shadow_pass[5] == 2'd3),
+                        u_top.u_bcast.shadow_valid[4] && (u_top.u_bcast.shadow_pass[4] == 2'd3),
+                        u_top.u_bcast.hub_valid && (u_top.u_bcast.hub_pass == 2'd3),
+                        u_top.u_bcast.s2_valid && (u_top.u_bcast.s2_pass == 2'd3),
+                        u_top.u_bcast.s1_valid && (u_top.u_bcast.s1_pass == 2'd3)};
+  assign stage_first = {u_top.s10_first, u_top.u_bcast.shadow_first[9:4], u_top.u_bcast.hub_first,
+                        u_top.u_bcast.s2_first, u_top.u_bcast.s1_first};
+
+  // A pass 3 entry past S0 belongs to the active step, which has walked at
+  // least as far past its first pass 3 slot, or lies ahead of an older step end
+  always_comb begin
+    for (int stage = 1; stage <= 10; stage++) begin
+      stage_placed[stage] = (active && (slot >= PASS3_SLOT + 10'(stage)) && (stage_first[stage] == u_top.u_seq.step_first))
+                            || ((step_end_valid & ((10'd2 << (stage - 1)) - 10'd1)) != 10'd0);
+    end
+  end
+
+  // A condition comes from a pass 1 entry with one step in flight or from a
+  // first step waiting for the emitter, and the stall follows it by two edges
+  assign origin_condition  = active && (step_end_count == 4'd0)
+                             && ((slot <= 10'(PASS1_ENTRIES + 1)) || (u_top.u_seq.step_first && (slot <= WAIT_SLOT + 10'd2)));
+  assign origin_registered = active && (step_end_count == 4'd0)
+                             && ((slot <= 10'(PASS1_ENTRIES + 2)) || (u_top.u_seq.step_first && (slot <= WAIT_SLOT + 10'd3)));
+  assign origin_spine      = active && (step_end_count == 4'd0)
+                             && ((slot <= 10'(PASS1_ENTRIES + 3)) || (u_top.u_seq.step_first && (slot <= WAIT_SLOT + 10'd4)));
+
+  always_comb begin
+    if (checked) begin
+      pass3_placed : assert ((stage_pass3 & ~stage_placed) == 10'd0);
+      condition_origin : assert (!u_top.u_stall.condition || origin_condition);
+      registered_origin : assert (!u_top.u_stall.condition_registered || origin_registered);
+      spine_origin : assert (!u_top.u_stall.spine_stall_copy || origin_spine);
+      lane_copies : assert (u_top.stall_lane == {LANES{u_top.stall_spine}});
+      read_pending : assert (!u_top.accum_read_pending || u_top.later_pass3[10]);
+    end
+  end
 endmodule

@@ -7,7 +7,8 @@ module seq_top
 #(
     parameter int LANES      = 4,
     parameter bit LOADER     = 1'b1,
-    parameter bit HOST_WAITS = 1'b0
+    parameter bit HOST_WAITS = 1'b0,
+    parameter int HOST_BEATS = 72
 ) (
     input  logic                   clk,
     input  logic                   rst_in,
@@ -263,16 +264,68 @@ module seq_top
     end
   end
 
-  // Scripted host of the source stall counter-run: one reset, one open sweep
-  // with both buffers full, and one vector only
+  // ==========================================================================
+  // Pass 3 entries of a later step against the stall
+  // ==========================================================================
+
+  // The spine keeps no pass or first flag in S10, so the harness carries both
+  // from S9 through the same freeze
+  logic [1:0]  s10_pass;
+  logic        s10_first;
+  logic [10:4] later_pass3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s10_pass  <= 2'd0;
+      s10_first <= 1'b0;
+    end else if (!stall_spine) begin
+      s10_pass  <= u_bcast.shadow_pass[9];
+      s10_first <= u_bcast.shadow_first[9];
+    end
+  end
+
+  always_comb begin
+    for (int stage = 4; stage <= 9; stage++) begin
+      later_pass3[stage] = u_bcast.shadow_valid[stage] && (u_bcast.shadow_pass[stage] == 2'd3) && !u_bcast.shadow_first[stage];
+    end
+    later_pass3[10] = u_bcast.shadow_valid[10] && (s10_pass == 2'd3) && !s10_first;
+  end
+
+  // Accumulator hold flops of a lane, fed as in m2l_lane
+  logic accum_read_pending;
+  logic accum_hold_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accum_read_pending <= 1'b0;
+      accum_hold_valid   <= 1'b0;
+    end else begin
+      accum_read_pending <= u_bcast.accumulator_read;
+      accum_hold_valid   <= stall_lane[0] && (accum_hold_valid || accum_read_pending);
+    end
+  end
+
+  if (LOADER) begin : gen_hold_check
+    always_comb begin
+      if (reset_seen && !rst) begin
+        if (stall_spine) begin
+          no_later_pass3_under_stall : assert (!(|later_pass3));
+        end
+        accum_hold_clear : assert (!accum_hold_valid);
+      end
+    end
+  end
+
+  // Scripted host of the source stall counter-runs: one reset, one open
+  // sweep with both buffers full, and HOST_BEATS multipole beats in all
   if (HOST_WAITS) begin : gen_host
-    logic vector_sent = 1'b0;
+    logic [7:0] beats_sent = 8'd0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        vector_sent <= 1'b0;
-      end else if (gen_loader.u_mpload.beat_accept && gen_loader.u_mpload.last_beat) begin
-        vector_sent <= 1'b1;
+        beats_sent <= 8'd0;
+      end else if (gen_loader.u_mpload.beat_accept) begin
+        beats_sent <= beats_sent + 8'd1;
       end
     end
 
@@ -280,7 +333,7 @@ module seq_top
       host_reset : assume (rst_in == !reset_seen);
       host_descriptor : assume (desc_valid && !desc_data[1]);
       host_buffers : assume (buffer_full == 2'b11);
-      host_vector : assume (mp_tvalid == !vector_sent);
+      host_vector : assume (mp_tvalid == (beats_sent < 8'(HOST_BEATS)));
       host_emitter : assume (le_tready);
     end
   end

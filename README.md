@@ -348,7 +348,7 @@ as signed off.
 | `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`, `drc-review-1.1`), then draws of the 1.2 layout until the two northwest windows are reached or seeds 2 to 49 are drawn (`drc-review-1.2`), with the windows reached and what lies in the watched ones (a review, not a sign-off) |
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
 | `bash tests/step_check/run.sh [build/eco1/src or build/m2l_1100/src]` | the twelve bench runs with a checker bound into the sequencer that no step starts under the spine stall, with the cycles checked in each run |
-| `bash tests/formal/seq_stall/run.sh` | the proofs that no step starts under the spine stall (mutant 91) and that no source stall is raised while two steps are in flight (SymbiYosys, about 2 minutes, exit 2 when undecided), each with its failing counter-case |
+| `bash tests/formal/seq_stall/run.sh` | the proofs that no step starts under the spine stall (mutant 91), that no source stall is raised while two steps are in flight, and that no stall meets a later step's pass 3 entry in S4 to S10, so the lanes' accumulator hold is never set (SymbiYosys, about 3 minutes, exit 2 when undecided), each with its failing counter-case |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
 | `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |
 | `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps (run 27) |

@@ -16,7 +16,8 @@ reading of the sign-off set-up of the first full pass (flow runs 11 to 13).
 R16 and R17 were found by the two mutants that the bench let survive. E1 to
 E15 come from two reviews of the release 1.1 change (section 3), and E16
 from its trial sign-off. F1 to F5 and G1 onward come from two reviews of the
-1.1 GHz grade (section 4).
+1.1 GHz grade (section 4). S1 to S4 come from a review of the step-start
+change (section 5).
 
 2 Findings
 ==========
@@ -87,7 +88,7 @@ top-level testbench (``+test=NAME``) or a sign-off check.
      - A stall begins as the data of the next read arrives: loading the data register "stalled or not" replaced A with B, so entry f multiplied B.
      - high
      - The stage register after each macro freezes with its stage, and a holding register catches the arriving word for the next unfrozen edge.
-     - run stalls and random (stalls at every alignment)
+     - run stalls and random (stalls at every alignment). Since the step start waits for a whole vector (section 5), no stall reaches the local-accumulator hold, which is proved never set (S1)
    * - R12
      - The next sweep's user sends multipoles only after le_tlast. The new sweep's first entry stalled on its source while the last pass 3 entry of the previous sweep sat short of its S10 write, so the emitter never started (deadlock).
      - high
@@ -314,3 +315,44 @@ it was started. The findings are listed in the following table.
      - low
      - The aims are judged in sign-off's figures, measured by grade/paths.tcl and grade/swap_choose.tcl on sign-off's extraction. eco/slack.tcl runs with the design copy's constraints through grade/config.mk, and its figures are compared only with each other.
      - Run 29, section 2 (eco/slack.tcl -47.7 to +19.8 ps setup and +8.4 ps hold both before and after, beside sign-off's -47.7 to +17.3 ps and +9.8 ps)
+
+5 Step Start
+============
+
+The step start of the sequencer waits for the next step's whole source vector
+before it lets that step follow the previous one without a gap, so that a
+source stall never holds an older step (m2l Multipole-to-Local Translation
+Engine, section 5). A reviewer who had no part in the change read it against
+the requirements, the RTL and the documents, and worked the inputs that a
+later step can wait for through it cycle by cycle. No case broke the start
+rule. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The local-accumulator hold of each lane acts only when a frozen edge follows a pass 3 accumulator read of a later step of a sweep. No stall can now come there, so the hold is never set, the phase of test=stalls that caught mutant 17 no longer reaches its case, and that mutant survives.
+     - medium
+     - The hold stays in the lanes, as no RTL beyond the step start changes. That no later step's pass 3 entry is in S4 to S10 under the stall, and that the hold is never set, is proved, which shows mutant 17 and the default draw's survivor (accum_read_pending of lane 3 held at 1) to change no output.
+     - tests/formal/seq_stall/run.sh, third property and its counter-run on the step start of release 1.2.1 (run 39); sign-off coverage lists the hold branch of m2l_lane.sv as not reached
+   * - S2
+     - The locked 1.1 bench expects a step whose beat 11 is withheld to start 960 cycles after its predecessor, so test=stalls of 1.1 and the grade fails on the changed start.
+     - medium
+     - tb/step_start.patch, applied after the locked bench patches, expects 970 cycles plus the predecessor's frozen edges before such a step. The locked patches are unchanged.
+     - sign-off bench of m2l_eco1 and m2l_1100 with the patch, 16 of 16; the patched check fails on the RTL of release 1.2.1 (run 40)
+   * - S3
+     - The hang was shown only with a scratch bench outside the repository.
+     - medium
+     - test=order (tests/step_order), in which the host sends each vector only after STEP_COUNT, and where the bench has STEP_TARGET also STEP_MATCH, shows the previous step complete.
+     - tests/step_order/run.sh on 1.0, 1.1 and the grade, pass; on the RTL of release 1.2.1 it fails at step 0 (run 40)
+   * - S4
+     - The proof harness left vector_written, step_done and pipeline_empty unconnected, so the proof took them as free inputs and said nothing of the new rule.
+     - low
+     - The harness takes step_done and pipeline_empty from the spine and vector_written from the loader, and proves that no source stall is raised while two steps are in flight.
+     - tests/formal/seq_stall/run.sh, second property and its counter-run (run 38)

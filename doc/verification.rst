@@ -144,8 +144,10 @@ in the following table.
 =======================================  =================================================
 Mutant                                   Outcome
 =======================================  =================================================
-17: lane 3 accumulator hold register,    caught by a new phase of test=stalls
-bit 2 lost on each edge without a read
+17: lane 3 accumulator hold register,    caught by a new phase of test=stalls up to
+bit 2 lost on each edge without a read   release 1.2.1, proved to change no output
+                                         since the step start waits for a whole
+                                         vector (section 7)
 91: ``stall`` taken as 0 in the          survivor, argued to change no output, checked
 sequencer's step start                   in every bench cycle, proved
 16: read enable of lane 2's working      survivor, argued to change no output, key step
@@ -154,17 +156,20 @@ bank held at 1                           proved
 
 Mutant 17 damages the held accumulator word only from the second frozen edge
 after a pass 3 accumulator read. Only a multipole stall that begins at entry 7
-of the next step freezes those edges, and the one such stall of the old bench
-did not change the rounded output. The new phase runs at the end of
-test=stalls on the workload case. For each of the 29 steps that follow a step
-adding to the local accumulator, beat 11 (coefficients 4 and 5 of the last
-lane) is withheld and then given so that it is taken exactly 4 to 15 edges
-after the step start, which freezes 0 to 10 edges. Every output beat is
-compared bit-exact with the vectors, and every step period must be 960 cycles
-(970 at a sweep start) plus max(0, delay - 5) frozen edges (m2l Interface
-Specification, sections 2.3 and 2.5). With the mutant, lane 3 coefficient 35
-is off by one in two of the five sweeps. The phase takes test=stalls from 0.6
-to 1.7 s.
+of the next step froze those edges, when that step could start behind its
+predecessor without its vector. The phase runs at the end of test=stalls on
+the workload case. For each of the 29 steps that follow a step adding to the
+local accumulator, beat 11 (coefficients 4 and 5 of the last lane) is withheld
+and then given so that it is taken exactly 4 to 15 edges after the step
+start, which freezes 0 to 10 edges. Every output beat is compared bit-exact
+with the vectors. Such a step now starts at its predecessor's last
+accumulator write, so every step period must be 960 cycles, or 970 at a sweep
+start and before a step whose beat is withheld, plus max(0, delay - 5) frozen
+edges (m2l Interface Specification, sections 2.3 and 2.5). The 970 comes from
+tb/step_start.patch, applied after the locked 1.1 bench patch. The stall no
+longer spans an accumulator read, so the phase no longer reaches mutant 17,
+which is proved to change no output (section 7). The phase takes test=stalls
+from 0.6 to 1.7 s.
 
 Mutant 91 differs from the design only in a cycle in which the step start and
 the stall are both high. A step start needs entry 947 (the last pass 3 entry)
@@ -579,3 +584,78 @@ failing line of each, at 0.909 ns on the grade bench, is given below.
    cut sweep    BENCH FAIL test=apb,seed=1 cycle 23189: apb: the event did not move across the clear; the trials do not cover the same cycle
    clear wins   BENCH FAIL test=apb,seed=1 cycle 9138: event trial 1: OP_LAST was lost, neither left set nor seen on irq
    irq raised   BENCH FAIL test=apb,seed=1 cycle 9138: event trial 1: OP_LAST delivered at pclk edge 1639 was cleared by the write that ended at 1639
+
+7 Step Order
+============
+
+A step follows the previous one without a gap only when its whole source
+vector is written (m2l Interface Specification, section 2.5). test=order
+checks the case that this serves. The host sends the vector of a step only
+after it sees the previous step complete, from STEP_COUNT and, where the bench
+has STEP_TARGET (1.1 and the grade), first from STEP_MATCH on irq.
+Descriptors and operator buffers are taken as fast as the block accepts them,
+so the next step's descriptor is held and its buffer full while its vector is
+missing. Each phase runs the workload case (40 steps, 5 sweeps) and the
+random case (12 steps, 4 sweeps). After each step the run checks STEP_COUNT,
+STATUS.TAG, BUSY and the reserved STATUS bits, after each case the idle status
+and EVENT, and every local-expansion beat goes through the bench's own
+comparison with the vectors. A step must complete within 1,082 clk cycles
+plus 90 ns of the release of its vector, derived in the patch from sections
+2.3, 2.5 and 3 of the m2l Interface Specification (1,172.0 ns at 1.0 ns,
+1,073.5 ns at 0.909 ns).
+
+The run is tests/step_order/bench.patch, which applies without fuzz to the
+1.0 bench and to the 1.1 and grade copies, and tests/step_order/run.sh, which
+builds the level's bench with it and runs +test=order at the level's clk
+period. It is not a sign-off run, because the design description is locked
+with twelve runs, the most that sign-off allows. make signoff runs it on 1.0,
+1.1 and the grade, and CI on 1.0. The results of the working run 40 are given
+in the following table.
+
+=========  ========================================  ===========  ===========
+Level      Steps (first in a sweep, by STEP_MATCH)   Longest      Bound
+=========  ========================================  ===========  ===========
+1.0        52 (9, 0)                                 1,019.4 ns   1,172.0 ns
+1.1        104 (18, 52)                              1,019.5 ns   1,172.0 ns
+Grade      104 (18, 52)                              929.6 ns     1,073.5 ns
+=========  ========================================  ===========  ===========
+
+On the RTL of release 1.2.1 (commit c040fdc, with the 1.1 patch for the 1.1
+and grade copies) the run fails at step 0 of the workload case on every
+level. With the bound lifted, the bench's watchdog stops the 1.0 run with 72
+of 72 beats of the first vector taken and 3 of 40 descriptors. The first
+failing lines are given below.
+
+::
+
+   1.0    BENCH FAIL test=order,seed=1 cycle 1546: STEP_COUNT, case workload step 0: STEP_COUNT still 0 1184.4 ns after the vector was released, bound 1172.0 ns
+   1.1    BENCH FAIL test=order,seed=1 cycle 1569: STEP_MATCH, case workload step 0: no STEP_MATCH irq 1176.9 ns after the vector was released, bound 1172.0 ns
+   Grade  BENCH FAIL test=order,seed=1 cycle 1588: STEP_MATCH, case workload step 0: no STEP_MATCH irq 1077.5 ns after the vector was released, bound 1073.5 ns
+
+The run has known weaknesses. The bound leaves about 150 ns, so a step up
+to about 150 cycles slower would pass. It checks no step start to the cycle,
+and only seed 1 is run. SWEEP_OPEN is not checked, because it follows the
+descriptors, which run ahead of the steps. The start at edge W + 2, when the
+last coefficient is written between edges E + 958 and E + 968, is given by
+the specification but checked only by a scratch bench of the review (design
+review, section 5), not by a committed run.
+
+With the new start no stall reaches a pass 3 accumulator read of a later step
+of a sweep, so the local-accumulator hold of the lanes is never set. The
+proof of run 39 (tests/formal/seq_stall/run.sh) shows that no pass 3 entry of
+such a step is in S4 to S10 while the spine stall is high, and that a copy of
+the hold's flags built from the spine is never set. The S10 entry of the first
+cycle after a stall was in S10 during it, so mutant 17 and the default draw's
+survivor, accum_read_pending of lane 3 held at 1 (number 101 on 1.0 and 100 on
+1.1), change no written word. That last step is an argument, and the lanes
+themselves are not in the proof. Sign-off still counts the survivor and lists
+the branch of the hold (m2l_lane.sv, line 471) as not reached. The figures of
+the sign-off function checks on the new start (working runs of commit 53c58f8
+with tb/step_start.patch) are given in the following table.
+
+======  ====================  ==========================  ===========================
+Copy    Lines, branches       Mutants, default draw       Survivor
+======  ====================  ==========================  ===========================
+1.0     840/841, 224/226      30/30, 19/20                101, the hold (proved)
+1.1     854/855, 232/234      30/30, 19/20                100, the hold (proved)
+======  ====================  ==========================  ===========================

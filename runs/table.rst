@@ -373,3 +373,12 @@ something has a record of its own in this folder.
      - \-
      - \-
      - \-
+   * - 40
+     - 2026-12-25
+     - step completion held by the next vector: test=order fails at step 0 on release 1.2.1 and passes on the mended RTL at 1.0, 1.1 and the grade; patched 1.1 and grade benches 16 of 16
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

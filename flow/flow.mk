@@ -60,15 +60,25 @@ global-route: cts
 route: global-route
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' route
 
-# Timing repair on the routed block, with incremental routing. Its database
-# takes the place of the router's, so that fill, the final report and the GDS
+# Timing repair on the routed block, then slew repair. The result takes the
+# place of the router's database, so that fill, the final report and the GDS
 # follow from it. The input is the router's own database, so a second run
 # repairs the same block again rather than the repaired one.
 eco: route
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_slew.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl constraints/m2l_flow.sdc
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+	touch $@
+
+# Slew repair on the extracted wires of the timing stage's result, with an
+# incremental route of the changed nets
+SLEW_ECO_MARGIN ?= 15
+
+$(FLOW_RESULTS)/5_5_slew.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/eco_slew.tcl constraints/m2l_flow.sdc
+	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew \
+	  M2L_SLEW_ECO_MARGIN=$(SLEW_ECO_MARGIN) M2L_SLEW_ECO_LOG=$(FLOW_WORK)/logs/asap7/m2l/base/5_5_slew.log
 	test -f $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 

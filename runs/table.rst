@@ -382,3 +382,12 @@ something has a record of its own in this folder.
      - \-
      - \-
      - \-
+   * - 41
+     - 2026-12-25
+     - make signoff of the mended RTL (clean clone of 53c58f8, continued at 036f70d): routed, SIGNOFF FAIL on m2l electrical (43 pins over the slew limit at FF, one net of 95 loads), every other check and the 1.0 scripts pass; 1.1 ECO stopped in its round
+     - +21.2
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 11,192

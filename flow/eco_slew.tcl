@@ -113,6 +113,17 @@ foreach inst [$block getInsts] {
 }
 note "cells added [llength $added], resized [llength $resized], moved [llength $moved] (fillers left out)"
 
+# A block with nothing over the limit is written out as the router left it
+if {[llength $added] == 0 && [llength $resized] == 0 && [llength $moved] == 0} {
+  note "no repair needed: the routed database is kept"
+  set report [open $::env(REPORTS_DIR)/5_5_slew.rpt w]
+  foreach line $report_lines { puts $report $line }
+  close $report
+  file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_5_slew.odb
+  file mtime $::env(RESULTS_DIR)/5_5_slew.odb [clock seconds]
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Wires of changed nets
 # ----------------------------------------------------------------------------

@@ -391,3 +391,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - 11,192
+   * - 42
+     - 2026-12-25
+     - slew stage on the routed 1.0 block of run 41: one buffer added, incremental route stopped twice by DRT-1231 in its third pass (375 and 705 violations at the first pass), stopped by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - 661
+     - \-

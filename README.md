@@ -10,47 +10,52 @@ OpenROAD-flow-scripts with the project's own hook scripts.
 
 ![Routed m2l block](doc/images/m2l_routed.png)
 
-The picture is the routed block of flow run 16: operator SRAMs at the west
-edge, the four lanes' bank pairs around the hub, and the keep-out in the
-northeast corner.
+The picture is the routed 1.0 block of flow run 16 (release 1.0): operator
+SRAMs at the west edge, the four lanes' bank pairs around the hub, and the
+keep-out in the northeast corner.
 
-**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.1 adds a step-count match
-interrupt (STEP_TARGET at 0x018 and EVENT.STEP_MATCH, m2l Interface
-Specification, section 3.1) as an ECO on the routed database of 1.0. One `make
-signoff` in a clean checkout of e50f5e5 (flow run 22) rebuilt 1.0 and the ECO,
-gave SIGNOFF PASS for m2l and m2l_eco1 and passed the project's own checks on
-both (18 of 18 steps), and `signoff run signoff/m2l_eco1.toml --release` on
-that build gave SIGNOFF PASS.
+## Status
 
-**Release 1.2 is the 1.1 GHz speed grade m2l_1100**: the function of 1.1 with
-clk at 909 ps, made by a round of 161 in-place Vt swaps on the routed 1.1
-database, with no cell moved and no wire changed (m2l 1.1 GHz Speed Grade
-Plan, doc/grade.rst). One `make signoff` in a clean clone of cc6d998 (flow
-run 31) rebuilt 1.0 and 1.1 byte-identical to run 22, then the grade, and gave
-SIGNOFF PASS for m2l, m2l_eco1 and m2l_1100 with the project's own checks
-passing on all three (30 of 30 steps); `signoff run signoff/m2l_1100.toml
---release` on that build gave SIGNOFF PASS (run 32).
+**Main is not signed off.** Main mends the step-order fault described below
+at every level (RTL, tests, proofs and documents), but the layouts of the
+mended RTL are not yet signed off. `make signoff` in a clean clone of 53c58f8,
+with only PATH and an empty HOME in its environment, laid out the mended 1.0
+block (flow run 41). It routed clean, and its sign-off passed every check but
+electrical, where the loads of one 95-load net in lane 3 are over the slew
+limit (43 pins at FF, worst 0.366 ns against 0.32 ns). A slew stage after
+routing could not finish its incremental route (run 42), so the repair after
+global routing now aims 25 % under the limit, and the flow is being run again
+from global routing (run 43). The 1.1 ECO and the grade are not yet built on
+the new layout. The misses stand in signoff/pending. The figures of main below
+come from run 41 (commits 53c58f8 and 036f70d).
 
-**Release 1.2.1 strengthens the testbench with the design of 1.0, 1.1 and
-1.2 unchanged**: the presetn check of test=reset_min is held to the
-specification's 20 ns, the set-against-clear trials of test=apb place each
-write from the trial's own delivery, and a checker that no step starts under
-the spine stall runs in every cycle of the twelve bench runs (m2l Verification
-Record, sections 4 to 6). One `make signoff` in a clean clone of 33929ef (flow
-run 35) rebuilt 1.0, 1.1 and 1.2 byte-identical to run 31 and gave SIGNOFF PASS
-for all three with the project's own checks passing (33 of 33 steps);
-`signoff run signoff/m2l_1100.toml --release` on that build gave SIGNOFF PASS
-(run 36).
+Releases 1.0 to 1.2.1 (table below) were signed off, and each keeps a fault
+that main mends: a host that sends the multipole vector of a step only after
+STEP_COUNT, or in 1.1 and 1.2 STEP_MATCH, shows the previous step complete
+hangs them for good. The sequencer started a step right behind the previous
+one without its vector, and the global stall then held the previous step short
+of its last accumulator write. Main starts such a step only once its whole
+vector is written, or else at the previous step's last accumulator write (m2l
+Interface Specification, section 2.5). The timing with the streams keeping up
+is unchanged, so the sustained workload stays at 974 cycles a step. Release
+1.1 adds a step-count match interrupt (STEP_TARGET at 0x018 and
+EVENT.STEP_MATCH, section 3.1) as an ECO on the routed 1.0 database, and
+release 1.2 is the 1.1 GHz speed grade m2l_1100, a round of in-place Vt swaps
+on the routed 1.1 database (m2l 1.1 GHz Speed Grade Plan, doc/grade.rst).
+Main builds all three levels from the mended RTL.
 
 ![Routed m2l_1100 block](doc/images/m2l_1100_routed.png)
 
-The picture is the routed grade of run 29, equal to 1.1 in every shape but
-the 161 swapped cells' Vt layers. The picture of those cells by the class of
-the path through them is doc/images/m2l_1100_swaps.png, beside
+The picture is the routed grade of run 29 (release 1.2), equal to 1.1 in every
+shape but the swapped cells' Vt layers. The picture of those cells by the
+class of the path through them is doc/images/m2l_1100_swaps.png, beside
 doc/images/m2l_1100_paths.png of the 30 endpoints that failed at 909 ps before
 the round (run 27).
 
 ## Releases
+
+Each release below was signed off by one `make signoff` and `--release`, and
+each keeps the step-order fault described above.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -59,23 +64,38 @@ the round (run 27).
 | 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 
-After release 1.1, main changed only the 1.1 bench patch (a new phase of
-test=stalls, m2l Verification Record, section 4) and added review scripts. One
-`make signoff` in a clean clone of 0ad4887 (flow run 24) passed 18 of 18 steps
-with SIGNOFF PASS on m2l and m2l_eco1 and databases byte-identical to run 22's.
-The figures below hold for main as well. Another `make signoff` at 8a31376
-(flow run 27, in a fresh build folder) again passed 18 of 18 steps with
-SIGNOFF PASS on m2l and m2l_eco1, byte-identical databases and an unchanged
-runs/signoff.csv; the grade's runs 25 to 27 start from that build. After the
-grade's preparation, `make signoff` in a clean clone of 9ac51c2 (flow run 28)
-passed 18 of 18 steps with the same verdicts and byte-identical databases, and
-the grade's steps run on that build from the committed files repeated the
-figures of runs 25 to 27.
-
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
 
 ## Targets and results
+
+### Main, mended RTL (flow run 41)
+
+The table gives the 1.0 level of main as laid out by flow run 41 (make
+signoff in a clean clone of 53c58f8, its checks run at 036f70d). It is not
+signed off.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 41 |
+| Setup at SS, 5 % OCV, func and shift | no negative slack | +21.2 ps (func), +633.2 ps (shift) | sign-off slack, run 41 |
+| Hold at SS and FF | no negative slack | +7.6 ps (FF), +35.9 ps (SS) | sign-off slack, run 41 |
+| Slew, capacitance | Liberty limits | slew failed: 43 pins at FF, 32 at SS, worst 0.3662 ns against 0.32 ns, all on net4525 of lane 3; capacitance passed | sign-off electrical, run 41 |
+| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 41 |
+| SLVT share | at most 28 % of cells | 0.4 % (168 of 47,295) | scripts/check_targets.tcl, run 41 |
+| Port registers, clk and pclk | 30 ps | +22.8 ps (clk), +1.1 ps (pclk) | scripts/check_targets.tcl, run 41 |
+| Clock spread and insertion, clk | | 48.0 ps, 290.8 ps latest | scripts/check_targets.tcl, run 41 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 41 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 41 |
+| test=order, step checker, sequencer proofs | pass | pass on 1.0 (52 steps; 452,303 cycles; PASS) | make signoff steps, run 41 |
+| Scan, four-state | pass | 17 chains flushed; pass | make signoff steps, run 41 |
+| Cells | about 50,000 placed | 47,295 placed, 40,467 synthesized | sign-off placement and size, run 41 |
+| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 41 |
+
+The tables that follow give the signed-off releases, on the layouts of
+releases 1.0 to 1.2.1.
+
+### Release 1.0 (flow run 16)
 
 The table gives release 1.0 (flow run 16). The 1.1 figures follow it. They
 come from flow run 22, whose ECO database is byte-identical to that of the
@@ -215,7 +235,31 @@ commit); the summary
 paragraphs of the grade's scripts are gone; and release 1.2.1 from one clean
 `make signoff` (run 35) with `--release` passing (run 36).
 
+Closed for the step-start mend (runs 38 to 42): the sequencer starts a step
+behind the previous one only with its whole vector written (rtl/m2l_seq.sv,
+source_ready), stated in the m2l Interface Specification, section 2.5, and the
+plan, section 5; test=order, in which the host sends each vector only after
+STEP_COUNT or STEP_MATCH shows the previous step complete, passes on 1.0, 1.1
+and the grade and fails at step 0 on release 1.2.1 (run 40, m2l Verification
+Record, section 7); tb/step_start.patch carries the one check of the locked 1.1
+bench whose timing the mend changes, and passes where the locked patch alone
+fails; the proofs that no source stall is raised while two steps are in flight
+and that no stall meets a later step's pass 3 entry, so the lanes' accumulator
+hold is never set (runs 38 and 39), each with a counter-run on the rule of
+release 1.2.1; a review of the change (design review, section 5, S1 to S4);
+a slew stage on the routed 1.0 block (flow/eco_slew.tcl) for the one net that
+the new layout left over the limit (run 41); make signoff checking each level
+while the next is built; and FLOW_HOME taken from the Makefile's default by
+every script, so that make signoff runs with PATH and an empty HOME alone
+(runs 41 and 42).
+
 Open:
+
+* Main's layouts are not signed off (see Status): the 1.0 level fails
+  sign-off's slew limit on one net (run 41), the flow is run again from
+  global routing with a slew margin (run 43), and the 1.1 ECO and the grade
+  are not built on the new layout. One make signoff of all three levels from
+  a clean checkout then remains to be run.
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From
@@ -249,15 +293,38 @@ Open:
   buffers, part of an operator SRAM and the pins op_tdata[127], op_tlast,
   op_tready and op_tvalid; (0,11) holds only decaps and taps. No swapped cell
   lies in either.
-* A second draw of mutants (`--seed 2`) on 1.1 left two survivors in 1.0
-  logic that sign-off counts as survivors: the sequencer's step start without
-  the stall, now proved to change no output (run 37, see below), and a bank
-  read enable held at 1, argued in the m2l Verification Record (section 4) to
-  change no output with only its key step proved. A third survivor fails a new
-  phase of test=stalls in the 1.1 bench patch. The step-start checker runs
-  beside sign-off and not inside its bench check, because sign-off's design
-  check refuses a bench file that binds into the design (bench/inside) and the
-  RTL is not changed in this release.
+* A second draw of mutants (`--seed 2`) on 1.1 left survivors in 1.0 logic
+  that sign-off counts as survivors: the sequencer's step start without the
+  stall, proved to change no output (run 37), and a bank read enable held at 1,
+  argued in the m2l Verification Record (section 4) to change no output with
+  only its key step proved. The step-start checker runs beside sign-off and
+  not inside its bench check, because sign-off's design check refuses a bench
+  file that binds into the design (bench/inside).
+* With the mended step start no stall reaches the lanes' local-accumulator
+  hold, which is proved never set (run 39) but stays in the RTL, since this
+  change touches the step start alone. Sign-off's default draw keeps its
+  mutant (accum_read_pending of lane 3 held at 1) as a survivor, 19 of 20
+  control mutants caught, and lists the hold's branch as not reached. Mutant
+  17 of the second draw, caught in release 1.2.1, is in the same hold. That
+  the mutants change no written word rests on the proof of the hold's valid
+  flag and a written argument for the last step.
+* The locked 1.1 bench patch alone fails test=stalls on the mended RTL
+  (a step whose beat 11 is withheld is expected 960 cycles after its
+  predecessor). The mended expectation, 970 cycles, is in tb/step_start.patch,
+  which make applies after it. test=order is not a sign-off run, because the
+  design description is locked with twelve runs, the most sign-off allows; it
+  runs in make signoff and CI beside sign-off. Its completion bound leaves
+  about 150 ns, it checks no step start to the cycle and runs one seed, and
+  the start at the edge after the vector is complete (between E + 960 and
+  E + 970) is checked only by a scratch bench of the review.
+* An EVENT bit cleared just after a delivery can be set again when rst_n
+  falls within about 2 ns of that delivery edge, because the core's side of
+  the status handshake forces its acknowledge low and pclk captures the
+  previous snapshot again (seen in a scratch simulation with DESC_RSVD). The
+  m2l Interface Specification does not state it.
+* The drop at SS, the drc window review and the grade's path classes in
+  this list were run on the layouts of releases 1.1 and 1.2 and are not repeated on
+  main's layout.
 * The 1.1 bench (eco/bench.patch) fails test=apb at 14 of 18 clk periods away
   from 1.0 ns in its step-match cases (design review finding F1), which only
   the grade's patch fixes. The 1.1 bench is run at 1.0 ns only.
@@ -337,8 +404,8 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
-| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its ECO stage, `signoff run --record`, scan flush, four-state, step checker, target and floorplan checks, hand-off views and their fault test; then the 1.1 ECO (`make eco1`), `signoff` on m2l_eco1 and the same checks on it, its hand-off views in build/handoff-1.1 and their comparison with 1.0; then the grade: design copy, SRAM views, swap round (`make m2l_1100-eco`), `signoff` on m2l_1100 and the same checks with the SLVT fault test, its hand-off views in build/handoff-1.2 and their comparison with 1.0 (about 2 h 30 min) |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, test=order, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
+| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its timing and slew stages, then `signoff run --record`, scan flush, four-state, step checker, test=order, the sequencer proofs, target and floorplan checks, hand-off views and their fault test, beside the 1.1 ECO (`make eco1`); then `signoff` on m2l_eco1 and the same checks on it with its hand-off views in build/handoff-1.1, beside the grade's design copy, SRAM views and swap round (`make m2l_1100-eco`); then `signoff` on m2l_1100 and the same checks with the SLVT fault test and its hand-off views in build/handoff-1.2; then the comparison of the 1.1 and grade views with 1.0 |
 | `make m2l_1100-eco` | the grade's round on the 1.1 database: sign-off timing of the start, the choice of swaps, the round, final report and GDS under build/flow/results/asap7/m2l/grade1100, and eco/slack.tcl before and after |
 | `make m2l_1100-round-fault` | on a build of `make signoff`: the choice, class and round scripts on 8 bad and good inputs |
 | `make m2l_1100-images` | pictures of the grade's layout and of its swapped cells by class |
@@ -347,6 +414,7 @@ as signed off.
 | `signoff run signoff/analysis/m2l_drop_ss.toml --only power,ir --out build/analysis/drop_ss` | the drop analysis at SS (not a sign-off) |
 | `make drc-review` | on a build of `make signoff`: 23 more drc draws of the 1.1 layout (`--seed`, `drc-review-1.1`), then draws of the 1.2 layout until the two northwest windows are reached or seeds 2 to 49 are drawn (`drc-review-1.2`), with the windows reached and what lies in the watched ones (a review, not a sign-off) |
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
+| `bash tests/step_order/run.sh . (or build/eco1/src, build/m2l_1100/src)` | test=order: the bench with tests/step_order/bench.patch, in which the host sends each vector only after the previous step is seen complete |
 | `bash tests/step_check/run.sh [build/eco1/src or build/m2l_1100/src]` | the twelve bench runs with a checker bound into the sequencer that no step starts under the spine stall, with the cycles checked in each run |
 | `bash tests/formal/seq_stall/run.sh` | the proofs that no step starts under the spine stall (mutant 91), that no source stall is raised while two steps are in flight, and that no stall meets a later step's pass 3 entry in S4 to S10, so the lanes' accumulator hold is never set (SymbiYosys, about 3 minutes, exit 2 when undecided), each with its failing counter-case |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
@@ -355,7 +423,7 @@ as signed off.
 | `signoff run signoff/analysis/m2l_eco1_drop_spec_tt.toml --only power,ir --out build/signoff/m2l_eco1_drop_spec_tt` (and `_ss`) | the drop of 1.1 with the specification's SRAM power alone (an analysis) |
 | `make model` | regenerates the vectors in tests/cases/ and runs the model's tests |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow to each stage, under build/flow/ |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow to each stage, under build/flow/ (`eco` is the timing stage, flow/eco.tcl, and the slew stage, flow/eco_slew.tcl) |
 | `make handoff` | GDS, LEF, netlists, SPEF, SDC and SS and FF timing models in build/handoff/, with the port check |
 | `make floorplan-check` | floorplan and scan rules on the placed block |
 | `bash scripts/scan_flush.sh` | scan shift simulation through every chain of the final netlist |

@@ -73,8 +73,10 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl const
 	touch $@
 
 # Slew repair on the extracted wires of the timing stage's result, with an
-# incremental route of the changed nets
-SLEW_ECO_MARGIN ?= 15
+# incremental route of the changed nets. The repair after global routing
+# keeps its own margin, so this stage acts only on what the routed wires put
+# over the limit, with 5 % for the gap to sign-off's extraction.
+SLEW_ECO_MARGIN ?= 5
 
 $(FLOW_RESULTS)/5_5_slew.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/eco_slew.tcl constraints/m2l_flow.sdc
 	$(FLOW_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew \

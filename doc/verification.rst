@@ -190,9 +190,11 @@ and therefore never enters gate simulation, where the flat netlist has no
 m2l_seq to bind to in any case. make signoff runs the script on 1.0, 1.1 and
 the grade, and CI runs it on 1.0 (about one minute). A run without the
 checker's summary line fails, so a bind that finds no sequencer cannot pass.
-The cycles checked with the bench of release 1.2.1 (working run 34, the
-script on the project, build/eco1/src and build/m2l_1100/src) are given in the
-following table. No run had a violation.
+The cycles checked on the mended step start (working run 40, the script on
+the project, build/eco1/src and build/m2l_1100/src, with tb/step_start.patch)
+are given in the following table. Only test=stalls differs from release
+1.2.1, whose late-vector trials now wait for the previous step's last
+accumulator write. No run had a violation.
 
 ======================  ========  ========  ================
 Run                     1.0       1.1       Grade m2l_1100
@@ -200,7 +202,7 @@ Run                     1.0       1.1       Grade m2l_1100
 test=workload           39,086    39,086    39,105
 test=random seed=1      12,721    12,721    12,471
 test=random seed=2      6,931     6,931     7,136
-test=stalls             35,206    74,251    74,281
+test=stalls             35,281    74,616    74,650
 test=emitwait           23,781    23,781    23,825
 test=malformed          12,086    12,086    12,867
 test=apb                21,521    89,734    90,768
@@ -209,7 +211,7 @@ test=reset_apb          12,344    12,344    12,364
 test=reset_min seed=3   192,666   192,666   196,573
 test=stallend           43,431    43,431    43,450
 test=snapshot           39,086    39,086    39,111
-Total                   452,228   559,486   565,358
+Total                   452,303   559,851   565,727
 ======================  ========  ========  ================
 
 On a scratch copy of 1.0 whose sequencer also raises the step start in a

@@ -400,3 +400,12 @@ something has a record of its own in this folder.
      - \-
      - 661
      - \-
+   * - 43
+     - 2026-12-25
+     - the mended 1.0 block again from global routing with a 25 % slew margin in the repair there: routed clean, timing and slew stages change nothing, m2l sign-off passes every check (working build)
+     - +28.0
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 11,194

@@ -17,17 +17,24 @@ keep-out in the northeast corner.
 ## Status
 
 **Main is not signed off.** Main mends the step-order fault described below
-at every level (RTL, tests, proofs and documents), but the layouts of the
-mended RTL are not yet signed off. `make signoff` in a clean clone of 53c58f8,
-with only PATH and an empty HOME in its environment, laid out the mended 1.0
-block (flow run 41). It routed clean, and its sign-off passed every check but
-electrical, where the loads of one 95-load net in lane 3 are over the slew
-limit (43 pins at FF, worst 0.366 ns against 0.32 ns). A slew stage after
-routing could not finish its incremental route (run 42), so the repair after
-global routing now aims 25 % under the limit, and the flow is being run again
-from global routing (run 43). The 1.1 ECO and the grade are not yet built on
-the new layout. The misses stand in signoff/pending. The figures of main below
-come from run 41 (commits 53c58f8 and 036f70d).
+at every level (RTL, tests, proofs and documents). Its 1.0 level passes
+sign-off in a working build, and its 1.1 and grade levels are not yet laid
+out on the mended RTL. `make signoff` in a clean clone of 53c58f8, with only
+PATH and an empty HOME in its environment, laid out the mended 1.0 block
+(flow run 41), whose sign-off failed only electrical: the loads of one 95-load
+net in lane 3 were over the slew limit (43 pins at FF, worst 0.366 ns against
+0.32 ns). A slew stage after routing could not finish its incremental route
+(run 42). The repair after global routing now aims 25 % under the limit, and
+the same build taken again from global routing (run 43) routed clean with a
+worst slew of 0.265 ns and passed every sign-off check of m2l (SIGNOFF PASS m2l, 29 passed, once its stale pending row was removed). The
+1.1 ECO and the grade remain to be built on the new layout, and one make
+signoff of all three levels from a clean checkout remains to be run. Those
+misses stand in signoff/pending. The figures of main below come from run 43
+(commit ca67259).
+
+![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
+
+The picture is main's routed 1.0 block of run 43, with the same floorplan.
 
 Releases 1.0 to 1.2.1 (table below) were signed off, and each keeps a fault
 that main mends: a host that sends the multipole vector of a step only after
@@ -69,28 +76,28 @@ repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-### Main, mended RTL (flow run 41)
+### Main, mended RTL (flow run 43)
 
-The table gives the 1.0 level of main as laid out by flow run 41 (make
-signoff in a clean clone of 53c58f8, its checks run at 036f70d). It is not
-signed off.
+The table gives the 1.0 level of main, laid out by flow run 41 (make signoff
+in a clean clone of 53c58f8) and taken again from global routing with the
+slew margin in run 43 (working build, commit ca67259).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 41 |
-| Setup at SS, 5 % OCV, func and shift | no negative slack | +21.2 ps (func), +633.2 ps (shift) | sign-off slack, run 41 |
-| Hold at SS and FF | no negative slack | +7.6 ps (FF), +35.9 ps (SS) | sign-off slack, run 41 |
-| Slew, capacitance | Liberty limits | slew failed: 43 pins at FF, 32 at SS, worst 0.3662 ns against 0.32 ns, all on net4525 of lane 3; capacitance passed | sign-off electrical, run 41 |
-| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 41 |
-| SLVT share | at most 28 % of cells | 0.4 % (168 of 47,295) | scripts/check_targets.tcl, run 41 |
-| Port registers, clk and pclk | 30 ps | +22.8 ps (clk), +1.1 ps (pclk) | scripts/check_targets.tcl, run 41 |
-| Clock spread and insertion, clk | | 48.0 ps, 290.8 ps latest | scripts/check_targets.tcl, run 41 |
-| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 41 |
-| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 41 |
-| test=order, step checker, sequencer proofs | pass | pass on 1.0 (52 steps; 452,303 cycles; PASS) | make signoff steps, run 41 |
+| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 43 |
+| Setup at SS, 5 % OCV, func and shift | no negative slack | +28.0 ps (func), +631.0 ps (shift) | sign-off slack, run 43 |
+| Hold at SS and FF | no negative slack | +7.5 ps (FF), +36.6 ps (SS) | sign-off slack, run 43 |
+| Slew, capacitance | Liberty limits | worst slew 0.2646 ns at FF (0.32 allowed), none over; capacitance 16.2 fF (23.0 allowed) | sign-off electrical, run 43 (run 41: 43 pins over, worst 0.3662 ns) |
+| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 43 |
+| SLVT share | at most 28 % of cells | 0.4 % (169 of 47,306) | scripts/check_targets.tcl, run 43 |
+| Port registers, clk and pclk | 30 ps | +23.2 ps (clk), +1.4 ps (pclk) | scripts/check_targets.tcl, run 43 |
+| Clock spread and insertion, clk | | 48.6 ps, 290.6 ps latest | scripts/check_targets.tcl, run 43 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 43 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 43 |
+| test=order, step checker, sequencer proofs | pass | 52 steps within the bound; 452,303 cycles, no violation; PASS | make signoff steps, run 41 (RTL, unchanged since) |
 | Scan, four-state | pass | 17 chains flushed; pass | make signoff steps, run 41 |
-| Cells | about 50,000 placed | 47,295 placed, 40,467 synthesized | sign-off placement and size, run 41 |
-| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 41 |
+| Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 43 |
+| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 43 |
 
 The tables that follow give the signed-off releases, on the layouts of
 releases 1.0 to 1.2.1.
@@ -235,7 +242,7 @@ commit); the summary
 paragraphs of the grade's scripts are gone; and release 1.2.1 from one clean
 `make signoff` (run 35) with `--release` passing (run 36).
 
-Closed for the step-start mend (runs 38 to 42): the sequencer starts a step
+Closed for the step-start mend (runs 38 to 43): the sequencer starts a step
 behind the previous one only with its whole vector written (rtl/m2l_seq.sv,
 source_ready), stated in the m2l Interface Specification, section 2.5, and the
 plan, section 5; test=order, in which the host sends each vector only after
@@ -247,19 +254,23 @@ fails; the proofs that no source stall is raised while two steps are in flight
 and that no stall meets a later step's pass 3 entry, so the lanes' accumulator
 hold is never set (runs 38 and 39), each with a counter-run on the rule of
 release 1.2.1; a review of the change (design review, section 5, S1 to S4);
-a slew stage on the routed 1.0 block (flow/eco_slew.tcl) for the one net that
-the new layout left over the limit (run 41); make signoff checking each level
-while the next is built; and FLOW_HOME taken from the Makefile's default by
+a 25 % slew margin in the repair after global routing for the one net that
+the new layout left over the limit (runs 41 to 43); and FLOW_HOME taken from the Makefile's default by
 every script, so that make signoff runs with PATH and an empty HOME alone
-(runs 41 and 42).
+(run 41, whose flow, sign-off and target steps ran in that environment).
 
 Open:
 
-* Main's layouts are not signed off (see Status): the 1.0 level fails
-  sign-off's slew limit on one net (run 41), the flow is run again from
-  global routing with a slew margin (run 43), and the 1.1 ECO and the grade
-  are not built on the new layout. One make signoff of all three levels from
-  a clean checkout then remains to be run.
+* Main is not signed off (see Status). Its 1.0 level passes sign-off in the
+  working build of run 43, but the 1.1 ECO and the grade are not built on the
+  new layout, and one make signoff of all three levels from a clean checkout
+  remains to be run (about 5 hours on this machine, where the flow alone
+  took 107 minutes), with make signoff's new order of steps (each level's
+  checks beside the next level's build) not yet run end to end. The scan
+  flush and four-state checks of the final netlist ran on run 41's netlist,
+  not on run 43's. The slew stage after routing is in the flow, but its route
+  path stopped on DRT-1231 in run 42 and is unproven; on a clean block it
+  changes nothing.
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From

@@ -16,21 +16,21 @@ keep-out in the northeast corner.
 
 ## Status
 
-**Main is not signed off.** Main mends the step-order fault described below
-at every level (RTL, tests, proofs and documents). Its 1.0 level passes
-sign-off in a working build, and its 1.1 and grade levels are not yet laid
-out on the mended RTL. `make signoff` in a clean clone of 53c58f8, with only
-PATH and an empty HOME in its environment, laid out the mended 1.0 block
-(flow run 41), whose sign-off failed only electrical: the loads of one 95-load
-net in lane 3 were over the slew limit (43 pins at FF, worst 0.366 ns against
-0.32 ns). A slew stage after routing could not finish its incremental route
-(run 42). The repair after global routing now aims 25 % under the limit, and
-the same build taken again from global routing (run 43) routed clean with a
-worst slew of 0.265 ns and passed every sign-off check of m2l (SIGNOFF PASS m2l, 29 passed, once its stale pending row was removed). The
-1.1 ECO and the grade remain to be built on the new layout, and one make
-signoff of all three levels from a clean checkout remains to be run. Those
-misses stand in signoff/pending. The figures of main below come from run 43
-(commit ca67259).
+**Main is not signed off.** Main mends the step-order fault described below at
+every level (RTL, tests, proofs and documents). Its 1.0 level passes sign-off
+in a working build, and its 1.1 and grade levels are not yet laid out on the
+mended RTL. `make signoff` in a clean clone of 53c58f8, with only PATH and an
+empty HOME in its environment, laid out the mended 1.0 block (flow run 41),
+whose sign-off failed only electrical: the loads of one 95-load net in lane 3
+were over the slew limit (43 pins at FF, worst 0.366 ns against 0.32 ns). A
+slew stage after routing could not finish its incremental route (run 42). The
+repair after global routing now aims 25 % under the limit, and the same build
+taken again from global routing (run 43) routed clean with a worst slew of
+0.265 ns and passed every sign-off check of m2l (SIGNOFF PASS m2l, 29 passed,
+once its stale pending row was removed). The 1.1 ECO and the grade remain to be
+built on the new layout, and one make signoff of all three levels from a clean
+checkout remains to be run. Those misses stand in signoff/pending. The figures
+of main below come from run 43 (flow at commit ca67259, sign-off at bc7bc4e).
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 

@@ -56,5 +56,7 @@ clk spread, insertion       48.0 ps, 290.8 ps           48.6 ps, 290.6 ps
 The bench (974 cycles a step), coverage (840/841 lines, 224/226 branches),
 mutants (30/30 and 19/20, the survivor being the accumulator hold), gate
 simulation (24 of 24), equivalence, crossings, DRC, LVS and routing passed.
-The 1.1 ECO and the grade were not built on this layout in this session, and
+The scan flush (17 chains) and the four-state check (401 samples of 8
+control outputs) pass on this build's final netlist (md5 19d13384). The 1.1
+ECO and the grade were not built on this layout in this session, and
 this is a working build, not one make signoff from a clean checkout.

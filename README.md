@@ -95,7 +95,7 @@ slew margin in run 43 (working build, commit ca67259).
 | DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 43 |
 | Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 43 |
 | test=order, step checker, sequencer proofs | pass | 52 steps within the bound; 452,303 cycles, no violation; PASS | make signoff steps, run 41 (RTL, unchanged since) |
-| Scan, four-state | pass | 17 chains flushed; pass | make signoff steps, run 41 |
+| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh on run 43's netlist |
 | Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 43 |
 | Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 43 |
 
@@ -266,9 +266,7 @@ Open:
   new layout, and one make signoff of all three levels from a clean checkout
   remains to be run (about 5 hours on this machine, where the flow alone
   took 107 minutes), with make signoff's new order of steps (each level's
-  checks beside the next level's build) not yet run end to end. The scan
-  flush and four-state checks of the final netlist ran on run 41's netlist,
-  not on run 43's. The slew stage after routing is in the flow, but its route
+  checks beside the next level's build) not yet run end to end. The slew stage after routing is in the flow, but its route
   path stopped on DRT-1231 in run 42 and is unproven; on a clean block it
   changes nothing.
 

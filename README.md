@@ -17,24 +17,22 @@ keep-out in the northeast corner.
 ## Status
 
 **Main is not signed off.** Main mends the step-order fault described below at
-every level (RTL, tests, proofs and documents). Its 1.0 level passes sign-off
-in a working build, and its 1.1 and grade levels are not yet laid out on the
-mended RTL. `make signoff` in a clean clone of 53c58f8, with only PATH and an
-empty HOME in its environment, laid out the mended 1.0 block (flow run 41),
-whose sign-off failed only electrical: the loads of one 95-load net in lane 3
-were over the slew limit (43 pins at FF, worst 0.366 ns against 0.32 ns). A
-slew stage after routing could not finish its incremental route (run 42). The
-repair after global routing now aims 25 % under the limit, and the same build
-taken again from global routing (run 43) routed clean with a worst slew of
-0.265 ns and passed every sign-off check of m2l (SIGNOFF PASS m2l, 29 passed,
-once its stale pending row was removed). The 1.1 ECO and the grade remain to be
-built on the new layout, and one make signoff of all three levels from a clean
-checkout remains to be run. Those misses stand in signoff/pending. The figures
-of main below come from run 43 (flow at commit ca67259, sign-off at bc7bc4e).
+every level (RTL, tests, proofs and documents). `make signoff` in a clean
+clone of 9cda48d, with only PATH and an empty HOME in its environment (run
+44), laid out the mended 1.0 block byte-identical to the working build of
+run 43 and passed every 1.0 step: SIGNOFF PASS m2l (28 passed) and the
+project's own scripts. Its 1.1 ECO was still routing when this was written:
+the incremental route stopped twice on DRT-1231 (a pin without an access
+point on a net that the ECO does not touch) and was started again each time,
+as the round's script does. The 1.1 and grade levels are therefore not yet
+signed off on the mended layout, and those misses stand in signoff/pending.
+The figures of main below come from run 44 (commit 9cda48d), equal to those
+of run 43.
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 
-The picture is main's routed 1.0 block of run 43, with the same floorplan.
+The picture is main's routed 1.0 block of run 43, whose database run 44
+rebuilt byte-identical, with the same floorplan.
 
 Releases 1.0 to 1.2.1 (table below) were signed off, and each keeps a fault
 that main mends: a host that sends the multipole vector of a step only after
@@ -76,28 +74,29 @@ repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-### Main, mended RTL (flow run 43)
+### Main, mended RTL (flow run 44)
 
-The table gives the 1.0 level of main, laid out by flow run 41 (make signoff
-in a clean clone of 53c58f8) and taken again from global routing with the
-slew margin in run 43 (working build, commit ca67259).
+The table gives the 1.0 level of main from run 44, make signoff in a clean
+clone of 9cda48d. Its database is byte-identical to that of run 43, the
+working build of run 41 taken again from global routing with the slew
+margin, so the figures of both runs are equal.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 43 |
-| Setup at SS, 5 % OCV, func and shift | no negative slack | +28.0 ps (func), +631.0 ps (shift) | sign-off slack, run 43 |
-| Hold at SS and FF | no negative slack | +7.5 ps (FF), +36.6 ps (SS) | sign-off slack, run 43 |
-| Slew, capacitance | Liberty limits | worst slew 0.2646 ns at FF (0.32 allowed), none over; capacitance 16.2 fF (23.0 allowed) | sign-off electrical, run 43 (run 41: 43 pins over, worst 0.3662 ns) |
-| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 43 |
-| SLVT share | at most 28 % of cells | 0.4 % (169 of 47,306) | scripts/check_targets.tcl, run 43 |
-| Port registers, clk and pclk | 30 ps | +23.2 ps (clk), +1.4 ps (pclk) | scripts/check_targets.tcl, run 43 |
-| Clock spread and insertion, clk | | 48.6 ps, 290.6 ps latest | scripts/check_targets.tcl, run 43 |
-| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 43 |
-| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 43 |
-| test=order, step checker, sequencer proofs | pass | 52 steps within the bound; 452,303 cycles, no violation; PASS | make signoff steps, run 41 (RTL, unchanged since) |
-| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh on run 43's netlist |
-| Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 43 |
-| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 43 |
+| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 44 |
+| Setup at SS, 5 % OCV, func and shift | no negative slack | +28.0 ps (func), +631.0 ps (shift) | sign-off slack, run 44 |
+| Hold at SS and FF | no negative slack | +7.5 ps (FF), +36.6 ps (SS) | sign-off slack, run 44 |
+| Slew, capacitance | Liberty limits | worst slew 0.2646 ns at FF (0.32 allowed), none over; capacitance 16.2 fF (23.0 allowed) | sign-off electrical, run 44 (run 41: 43 pins over, worst 0.3662 ns) |
+| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 44 |
+| SLVT share | at most 28 % of cells | 0.4 % (169 of 47,306) | scripts/check_targets.tcl, run 44 |
+| Port registers, clk and pclk | 30 ps | +23.2 ps (clk), +1.4 ps (pclk) | scripts/check_targets.tcl, run 44 |
+| Clock spread and insertion, clk | | 48.6 ps, 290.6 ps latest | scripts/check_targets.tcl, run 44 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 44 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 44 |
+| test=order, step checker, sequencer proofs | pass | 52 steps within the bound (longest 1,019.4 of 1,172.0 ns); 452,303 cycles, no violation; PASS | make signoff steps, run 44 |
+| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh, run 44 |
+| Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 44 |
+| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 44 |
 
 The tables that follow give the signed-off releases, on the layouts of
 releases 1.0 to 1.2.1.
@@ -261,14 +260,15 @@ every script, so that make signoff runs with PATH and an empty HOME alone
 
 Open:
 
-* Main is not signed off (see Status). Its 1.0 level passes sign-off in the
-  working build of run 43, but the 1.1 ECO and the grade are not built on the
-  new layout, and one make signoff of all three levels from a clean checkout
-  remains to be run (about 5 hours on this machine, where the flow alone
-  took 107 minutes), with make signoff's new order of steps (each level's
-  checks beside the next level's build) not yet run end to end. The slew stage after routing is in the flow, but its route
-  path stopped on DRT-1231 in run 42 and is unproven; on a clean block it
-  changes nothing.
+* Main is not signed off (see Status). Its 1.0 level passed every step of
+  make signoff in a clean clone (run 44), but the 1.1 ECO and the grade are
+  not yet signed off on the new layout. The ECO's incremental route on the
+  new layout stopped on DRT-1231 twice, on pins of nets that it does not
+  touch, and each attempt starts again from the router's first pass (about
+  20 minutes a pass at 8 threads, against about 5 on the layout of release
+  1.0, run 21); the cause of the lost access points is not found. The slew
+  stage after routing is in the flow, but its route path stopped on
+  DRT-1231 in run 42 and is unproven; on a clean block it changes nothing.
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From

@@ -147,10 +147,14 @@ changed or moved get new guides. The wires of those nets are destroyed, and
 the router keeps the wires of every other net through its first three passes. global_connect joins the
 supply pins of new cells after the edit, after the repair and after the
 filler cells are placed again.
-Where the router stops with DRT-1231 (a pin without an access point), the
-wires of the nets that it names are destroyed too and the route is run again,
-and each such net is listed in the ECO record. M8 and M9 carry only the power
-grid and are not routed.
+The edit ends by writing its database before the detailed route
+(5_eco_edit.odb), and each route attempt starts from it in a session of its
+own (eco/route.sh, eco/route.tcl). Where the router stops with DRT-1231 (a
+pin without an access point), the pin is listed, and the next attempt
+destroys the wires of the listed pins' nets too; each such net is listed in
+the ECO record. A fourth stop, a stop that names no new pin, or any other
+error fails the round, and so does a route that ends with any violation in
+the router's report. M8 and M9 carry only the power grid and are not routed.
 
 8 Sign-off
 ==========

@@ -40,13 +40,18 @@ eco1-cones: eco1-synth
 
 # Edit, repair and incremental route on the 1.0 database
 # The round runs a copy of its scripts, because the tool reads a script as it
-# goes and an edit during a run breaks it.
+# goes and an edit during a run breaks it. The edit writes 5_eco_edit.odb,
+# and eco/route.sh routes it, each attempt in a session of its own.
 eco1-route: eco1-cones
-	cp eco/round.tcl eco/edit_function.tcl $(ECO_RESULTS)/
+	cp eco/round.tcl eco/edit_function.tcl eco/route.tcl $(ECO_RESULTS)/
 	$(ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(ECO_RESULTS)/round.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_round \
 	  $(ECO_ROUND_ENV) M2L_ECO=$(ECO_RESULTS) M2L_ECO_MODE=function \
-	  M2L_ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl M2L_ECO_LOG=$(ECO_LOGS)/5_eco_round.log
+	  M2L_ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl
+	test -f $(ECO_RESULTS)/5_eco_edit.odb
+	bash eco/route.sh $(ECO_REPORTS) $(ECO_LOGS) \
+	  $(ECO_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(ECO_RESULTS)/route.tcl \
+	  $(ECO_ROUND_ENV)
 	test -f $(ECO_RESULTS)/5_route.odb
 
 # Final report, netlist, parasitics and GDS of the ECO database
@@ -75,16 +80,23 @@ ECO_DEMO_WORK    := $(CURDIR)/build/eco_repair
 ECO_DEMO_RESULTS := $(ECO_DEMO_WORK)/results/asap7/m2l/repair
 ECO_DEMO_MARGIN  ?= 25
 
+ECO_DEMO_START_ENV = \
+  M2L_ECO_START=$$(realpath --relative-to=$(ECO_DEMO_RESULTS) $(ECO_BASE)/6_final.odb) \
+  M2L_ECO_START_SDC=$$(realpath --relative-to=$(ECO_DEMO_RESULTS) $(ECO_BASE)/6_final.sdc) \
+  M2L_ECO_START_ROUTE_SDC=$(ECO_BASE)/5_route.sdc
+
 eco-repair-demo:
 	rm -rf $(ECO_DEMO_WORK)
 	mkdir -p $(ECO_DEMO_RESULTS) $(ECO_DEMO_WORK)/logs/asap7/m2l/repair
-	cp eco/round.tcl $(ECO_DEMO_WORK)/round.tcl
+	cp eco/round.tcl eco/route.tcl $(ECO_DEMO_WORK)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(ECO_DEMO_WORK) FLOW_VARIANT=repair DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  run RUN_SCRIPT=$(ECO_DEMO_WORK)/round.tcl RUN_LOG_NAME_STEM=5_eco_round \
 	  M2L_ECO=$(CURDIR)/eco M2L_ECO_MODE=repair M2L_ECO_HOLD_MARGIN=$(ECO_DEMO_MARGIN) \
-	  M2L_ECO_START=$$(realpath --relative-to=$(ECO_DEMO_RESULTS) $(ECO_BASE)/6_final.odb) \
-	  M2L_ECO_START_SDC=$$(realpath --relative-to=$(ECO_DEMO_RESULTS) $(ECO_BASE)/6_final.sdc) \
-	  M2L_ECO_START_ROUTE_SDC=$(ECO_BASE)/5_route.sdc \
-	  M2L_ECO_LOG=$(ECO_DEMO_WORK)/logs/asap7/m2l/repair/5_eco_round.log
+	  $(ECO_DEMO_START_ENV)
+	test -f $(ECO_DEMO_RESULTS)/5_eco_edit.odb
+	bash eco/route.sh $(ECO_DEMO_WORK)/reports/asap7/m2l/repair $(ECO_DEMO_WORK)/logs/asap7/m2l/repair \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ECO_DEMO_WORK) FLOW_VARIANT=repair DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  run RUN_SCRIPT=$(ECO_DEMO_WORK)/route.tcl $(ECO_DEMO_START_ENV)
 	test -f $(ECO_DEMO_RESULTS)/5_route.odb

@@ -180,62 +180,16 @@ if {$unguided > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Hand-over to the route
 # ----------------------------------------------------------------------------
-# The router can stop with DRT-1231 on a pin of an untouched net whose access
-# the kept wires block. That net loses its wires too, and the route runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
-                  -droute_end_iter 64 -or_seed $::env(OR_SEED)]
-set access_nets {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt >= 4 || ![string match "*DRT-1231*" $message]} {
-    error "ECO: detailed route failed: $message"
-  }
-  set log [open $::env(M2L_ECO_LOG)]
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  set found 0
-  foreach {match pin} $pins {
-    set split [string last "/" $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[lsearch -exact $access_nets [$net getName]] >= 0} continue
-    lappend access_nets [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr found
-  }
-  if {$found == 0} {
-    error "ECO: DRT-1231 names no net that still has wires"
-  }
-  note "DRT-1231 in route attempt $attempt: wires of [llength $access_nets] nets removed in all"
-}
-foreach name $access_nets {
-  if {[lsearch -exact $rerouted $name] < 0} { lappend rerouted $name }
-}
+# The detailed route runs in sessions of its own (eco/route.tcl, started by
+# eco/route.sh), each from this database. In run 44 the route was tried again
+# in the session whose detailed_route had stopped on DRT-1231, and the third
+# attempt ended at 1,277 violations, on nets that the edit did not touch,
+# that no later pass changed.
+write_db $::env(RESULTS_DIR)/5_eco_edit.odb
 
-# ----------------------------------------------------------------------------
-# Fill and output
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-if {![design_is_routed]} {
-  error "ECO: the block has unrouted nets"
-}
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(M2L_ECO_START_ROUTE_SDC) $::env(RESULTS_DIR)/5_route.sdc
-
-# ----------------------------------------------------------------------------
-# Record
-# ----------------------------------------------------------------------------
 note "cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved] (fillers left out)"
-note "nets rerouted [llength $rerouted], of which [llength $access_nets] after DRT-1231"
 
 set report [open $::env(REPORTS_DIR)/eco_round.rpt w]
 foreach line $report_lines { puts $report $line }
@@ -250,5 +204,4 @@ write_list eco_cells_added.txt $added
 write_list eco_cells_removed.txt $removed
 write_list eco_cells_resized.txt $resized
 write_list eco_cells_moved.txt $moved
-write_list eco_nets_rerouted.txt $rerouted
-write_list eco_nets_access.txt $access_nets
+write_list eco_nets_edit.txt $rerouted

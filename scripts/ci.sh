@@ -47,6 +47,9 @@ step floorplan     env M2L_CHECK_ODB="$placed" openroad -no_init -exit scripts/c
 step floorplan_bad python3 tests/floorplan_fault_orientation.py "$placed"
 step placed_bad    python3 tests/flow_fault_checks.py
 
+# The ECO route loop and its end check on stand-in runs
+step eco_route_bad bash tests/eco_route/run.sh
+
 echo "failed steps: ${names[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

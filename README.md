@@ -413,7 +413,7 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, test=order, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, test=order, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests, and the fault test of the ECO route loop (tests/eco_route/run.sh) |
 | `make signoff` | from a clean checkout: the 1.0 flow to GDS with its timing and slew stages, then `signoff run --record`, scan flush, four-state, step checker, test=order, the sequencer proofs, target and floorplan checks, hand-off views and their fault test, beside the 1.1 ECO (`make eco1`); then `signoff` on m2l_eco1 and the same checks on it with its hand-off views in build/handoff-1.1, beside the grade's design copy, SRAM views and swap round (`make m2l_1100-eco`); then `signoff` on m2l_1100 and the same checks with the SLVT fault test and its hand-off views in build/handoff-1.2; then the comparison of the 1.1 and grade views with 1.0 |
 | `make m2l_1100-eco` | the grade's round on the 1.1 database: sign-off timing of the start, the choice of swaps, the round, final report and GDS under build/flow/results/asap7/m2l/grade1100, and eco/slack.tcl before and after |
 | `make m2l_1100-round-fault` | on a build of `make signoff`: the choice, class and round scripts on 8 bad and good inputs |

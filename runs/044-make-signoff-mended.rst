@@ -64,13 +64,14 @@ nets that the edit did not touch, each time in a different pass, and the
 round removed those nets' wires and routed again:
 
 =========  ===============================================  ==============================
-Attempt    Violations by pass                               Stop
+Attempt    Violations by pass                               End
 =========  ===============================================  ==============================
 1          (the first pass did not end)                     DRT-1231 on
                                                             u_opbuf/word_register[12] D
 2          2,674, 1,323                                     DRT-1231 on lane 3 u_cmac/_6236_ A,
                                                             in the third pass
-3          3,228, ...                                       (see section 3)
+3          3,228, 1,876, 1,816, 1,285, then 1,277 in each   64 passes, 1,277 violations
+           of passes 5 to 64 (none took a second)
 =========  ===============================================  ==============================
 
 A pass took about 20 minutes at 8 threads, against about 5 minutes in run 21
@@ -87,4 +88,36 @@ little memory.
 3 Outcome
 =========
 
-(in progress at the time of this record's first commit)
+The round had no check on the router's count, so it placed the fillers,
+wrote the database with 1,277 violations as 5_route.odb and went on to the
+final report (eco_round.rpt: 472 cells added, 79 removed, 648 nets
+rerouted, 2 of them after DRT-1231). The violations lie on nets that the
+edit did not touch as much as on new ones: 376 of the 2,542 sources named
+in the router's report are clock nets (clknet_0 of lane and operator
+buffer branches, against VDD and VSS on M1 and M2), 434 are VDD and VSS,
+and the rest lane and APB signal nets (512 metal spacing, 378 shorts, 308
+end-of-line keep-out, 50 end-of-line spacing, 17 cut spacing, 7 recheck, 5
+cut shorts). The first entries of the router's report (eco_drc.rpt):
+
+::
+
+   violation type: Metal Spacing
+       srcs: net:clknet_0_gen_lane\[1\].u_lane\/clock_s6 net:VDD
+       bbox = (26.6350, 112.0590) - (26.6720, 112.0860) on Layer M2
+   violation type: Metal Spacing
+       srcs: net:clknet_0_u_opbuf\/word_clk net:VDD
+       bbox = (52.2900, 43.4790) - (52.3260, 43.4970) on Layer M1
+
+The run was stopped there, at 21:00 UTC, since the 1.1 level
+and the grade built on that database could not pass, and sign-off of
+m2l_eco1 and m2l_1100 was not run on it. Every 1.0 step had passed.
+
+The third attempt ran in the session whose detailed_route had stopped twice;
+its first pass already counted more violations than the second attempt's,
+and from the fifth pass on the router found nothing that it could change.
+The first attempt ran in a session of its own, as in run 21, whose round
+ended clean. Commit 831a662 therefore starts every attempt from the edited
+database in a new session (eco/route.sh, eco/route.tcl) and fails the round
+when the router's report holds any violation. Whether the state left by a
+stopped detailed_route caused the count, or the layout itself, is not
+settled by this run; run 45 routes the same edit with the new loop.

@@ -411,7 +411,7 @@ something has a record of its own in this folder.
      - 11,194
    * - 44
      - 2026-12-25
-     - make signoff in a clean clone of 9cda48d: the 1.0 block byte-identical to run 43 and every 1.0 step passed (SIGNOFF PASS m2l); the 1.1 ECO's incremental route stopped twice on DRT-1231 and was started again
+     - make signoff in a clean clone of 9cda48d: the 1.0 block byte-identical to run 43 and every 1.0 step passed (SIGNOFF PASS m2l); the 1.1 ECO's incremental route stopped twice on DRT-1231, and the third attempt in the same session ended with 1,277 violations; stopped before the 1.1 and grade sign-offs
      - +28.0
      - 0.0
      - +7.5

@@ -21,11 +21,14 @@ every level (RTL, tests, proofs and documents). `make signoff` in a clean
 clone of 9cda48d, with only PATH and an empty HOME in its environment (run
 44), laid out the mended 1.0 block byte-identical to the working build of
 run 43 and passed every 1.0 step: SIGNOFF PASS m2l (28 passed) and the
-project's own scripts. Its 1.1 ECO was still routing when this was written:
-the incremental route stopped twice on DRT-1231 (a pin without an access
-point on a net that the ECO does not touch) and was started again each time,
-as the round's script does. The 1.1 and grade levels are therefore not yet
-signed off on the mended layout, and those misses stand in signoff/pending.
+project's own scripts. Its 1.1 ECO did not route: the incremental route
+stopped twice on DRT-1231 (a pin without an access point on a net that the
+ECO does not touch), and the third attempt, in the same session, ended with
+1,277 violations that the round did not check, so the run was stopped before
+the 1.1 and grade sign-offs. The round now starts each attempt in a session
+of its own and fails on any violation left (commit 831a662), and that route
+is being tried in a working build. The 1.1 and grade levels are not signed
+off on the mended layout, and those misses stand in signoff/pending.
 The figures of main below come from run 44 (commit 9cda48d), equal to those
 of run 43.
 
@@ -262,13 +265,16 @@ Open:
 
 * Main is not signed off (see Status). Its 1.0 level passed every step of
   make signoff in a clean clone (run 44), but the 1.1 ECO and the grade are
-  not yet signed off on the new layout. The ECO's incremental route on the
-  new layout stopped on DRT-1231 twice, on pins of nets that it does not
-  touch, and each attempt starts again from the router's first pass (about
-  20 minutes a pass at 8 threads, against about 5 on the layout of release
-  1.0, run 21); the cause of the lost access points is not found. The slew
-  stage after routing is in the flow, but its route path stopped on
-  DRT-1231 in run 42 and is unproven; on a clean block it changes nothing.
+  not signed off on the new layout. The ECO's incremental route on the new
+  layout stopped on DRT-1231 twice in run 44, on pins of nets that it does
+  not touch, and the third attempt in the same session ended with 1,277
+  violations; an attempt takes about 20 minutes a pass at 8 threads,
+  against about 5 on the layout of release 1.0 (run 21). The cause of the
+  lost access points is not found. The slew stage after routing is in the
+  flow, but its route path stopped on DRT-1231 in run 42 and is unproven;
+  on a clean block it changes nothing. It still retries the route in the
+  stopped session and does not check the router's final count, as the ECO
+  round did up to run 44.
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From

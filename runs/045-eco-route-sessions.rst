@@ -23,7 +23,7 @@ Attempt     Violations by pass                      End
                                                     as in run 44
 2           1,950, 599                              DRT-1231 on lane 3 u_cmac/_6236_ A,
                                                     in the third pass
-3           1,951, 599, 533, 8, 4, 4, 0                 clean, 23:21 UTC
+3           1,951, 599, 533, 8, 4, 4, 0                 clean
 ==========  ======================================  ===================================
 
 In run 44 the second attempt, with the same database and the same net
@@ -37,8 +37,8 @@ reused session.
 
 The third attempt, with the wires of both nets removed, ended clean in
 seven passes, and the round recorded 648 nets rerouted, 2 of them after
-DRT-1231 (eco_round.rpt). The three attempts took 2 h 0 min at 8 threads
-(attempt 1 about 10 min, attempt 2 about 50 min, attempt 3 about 65 min).
+DRT-1231 (eco_round.rpt). The three attempts took 2 h 15 min at 8 threads
+after the edit (17, 52 and 67 minutes, from the logs' times).
 
 2 Final and sign-off
 ====================

@@ -418,3 +418,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - 11,194
+   * - 45
+     - 2026-12-25
+     - the 1.1 ECO on run 44's 1.0 database (working build) with each route attempt in a session of its own: DRT-1231 stops the first two attempts at the same pins, the third routes clean in seven passes
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-

@@ -26,9 +26,11 @@ stopped twice on DRT-1231 (a pin without an access point on a net that the
 ECO does not touch), and the third attempt, in the same session, ended with
 1,277 violations that the round did not check, so the run was stopped before
 the 1.1 and grade sign-offs. The round now starts each attempt in a session
-of its own and fails on any violation left (commit 831a662), and that route
-is being tried in a working build. The 1.1 and grade levels are not signed
-off on the mended layout, and those misses stand in signoff/pending.
+of its own and fails on any violation left (commit 831a662). With it the
+same ECO routed clean in a working build on the same 1.0 database (run 45):
+the same two pins stopped the first two attempts, and the third ended at 0
+violations after seven passes. The 1.1 and grade levels are not signed off
+on the mended layout, and those misses stand in signoff/pending.
 The figures of main below come from run 44 (commit 9cda48d), equal to those
 of run 43.
 

@@ -43,5 +43,24 @@ after the edit (17, 52 and 67 minutes, from the logs' times).
 2 Final and sign-off
 ====================
 
-The final report and GDS (``make -o eco1-route eco1-final``) followed; see
-the README for how far the 1.1 sign-off got in this session.
+The final report and GDS (``make -o eco1-route eco1-final``) followed, and
+``signoff run signoff/m2l_eco1.toml --out build/signoff/m2l_eco1_run45 -j
+12`` on this working build (commit c7c66cf, not recorded) gave:
+
+::
+
+   PASS  frozen       9 of 9 items passed, 199 s
+   PASS  routing      6 of 6 items passed, 633 s
+   PASS  drc          3 of 3 items passed, 764 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS m2l_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup +24.4 ps (func, SS) and +350.0 ps (shift, SS), hold +8.6
+ps (FF) and +35.8 ps (SS), IR drop 2.66 % and 2.69 %, 47,699 placed cells,
+111.38 mW, cells added 472 (goal at most 560), removed 79, nets rerouted
+972 (goal at most 1,225), 974 cycles a step. The frozen exceptions
+regenerated from run 41's ECO record matched the edit (79 placement and 35
+clock-tree changes allowed). This is a working build: the scan flush,
+four-state, unit, step checker, test=order, target and hand-off steps of
+make signoff were not run on it, the grade was not built on it, and no make
+signoff from a clean checkout has run the new route loop.

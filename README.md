@@ -29,8 +29,12 @@ the 1.1 and grade sign-offs. The round now starts each attempt in a session
 of its own and fails on any violation left (commit 831a662). With it the
 same ECO routed clean in a working build on the same 1.0 database (run 45):
 the same two pins stopped the first two attempts, and the third ended at 0
-violations after seven passes. The 1.1 and grade levels are not signed off
-on the mended layout, and those misses stand in signoff/pending.
+violations after seven passes, and sign-off of that working build gave
+SIGNOFF PASS m2l_eco1 (30 passed; setup +24.4 ps, hold +8.6 ps at FF, 472
+cells added, 972 nets rerouted). The 1.1 level's other make signoff steps
+and the grade were not run on it, and no make signoff from a clean checkout
+has yet run the new loop, so the 1.1 and grade levels are not signed off on
+the mended layout; those misses stand in signoff/pending.
 The figures of main below come from run 44 (commit 9cda48d), equal to those
 of run 43.
 

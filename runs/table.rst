@@ -427,3 +427,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 46
+     - 2026-12-26
+     - the grade's swap round on run 45's 1.1 database (working build): 132 swaps, SIGNOFF PASS m2l_1100, and every other 1.1 and grade step of make signoff passed; grade setup +17.2 ps at 909 ps (WNS), hold +8.6 ps at FF
+     - +17.2
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - \-

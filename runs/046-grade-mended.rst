@@ -66,11 +66,28 @@ Hold at FF no lower than release 1.1's     +8.6 ps: not met as written (+9.8 ps)
 +9.8 ps                                    The mended 1.1 block's own hold at FF
                                            is +8.6 ps at the same endpoint (run 45),
                                            which no swap touches
-No broadcast or address path under +25 ps  not run on this layout (the path classes
-                                           of make m2l_1100-paths were not run)
+No broadcast or address path under +25 ps  none under +120 ps (grade/paths.tcl on
+                                           this sign-off run, see below)
 SLVT share well inside 28 %                0.6 % (301 of 47,699 cells)
 Nets rerouted                              0
 =========================================  ==========================================
+
+grade/paths.tcl on this sign-off run's database and SS parasitics, func
+mode, with a bound of +120 ps (``M2L_PATHS_SIGNOFF=build/signoff/m2l_1100_run46
+M2L_PATHS_BELOW_PS=120``), listed 409 endpoints, none unsplit:
+
+==================  =====  ========  =====  ======================================
+Class               Count  Worst ps  SLVT   Worst endpoint
+==================  =====  ========  =====  ======================================
+macro_to_macro      47     +32.4     36     lane 1 accumulator bank wdata_in[11]
+port_to_gate        5      +17.2     11     u_opbuf/u_data_gate/u_icg/ENA
+reset_to_gate       5      +82.9     17     lane 3 beat gate enable
+broadcast_address   0      \-        0      \-
+other               352    +27.5     41     u_seq/sweep_open/D (from desc_valid)
+==================  =====  ========  =====  ======================================
+
+The SLVT column is the script's count of SLVT cells on the class's worst
+paths (1,964 cells on all listed paths, 301 SLVT cells in the block).
 
 3 The Other 1.1 and Grade Steps
 ===============================
@@ -105,6 +122,7 @@ same one-extraction figures as the grade's start.
 4 Not Run or Open
 =================
 
-This is a working build. The path classes of the grade were not rebuilt on
+This is a working build. The classes of the start's failing paths at 909 ps
+(make m2l_1100-paths, run 27 on release 1.1's layout) were not rebuilt on
 the mended layout. The grade's hold at FF is 1.2 ps under the aim as the plan
 writes it, because the mended 1.1 block starts there.

@@ -156,6 +156,7 @@ GRADE_CLASSED := $(GRADE_PATHS)/start_60
 
 m2l_1100-images:
 	test -f $(GRADE_SWAPS)/set.tsv
+	mkdir -p $(GRADE_PATHS)
 	M2L_PATHS_SIGNOFF=$(GRADE_TIMING) M2L_PATHS_BELOW_PS=60 M2L_PATHS_OUT=$(GRADE_CLASSED) \
 	  $(PATHS) > $(GRADE_PATHS)/start_60.log 2>&1 || { tail $(GRADE_PATHS)/start_60.log; exit 1; }
 	$(PYTHON) grade/swap_classes.py $(GRADE_SWAPS)/set.tsv $(GRADE_CLASSED)/cells_func_SS.tsv \

@@ -89,6 +89,15 @@ other               352    +27.5     41     u_seq/sweep_open/D (from desc_valid)
 The SLVT column is the script's count of SLVT cells on the class's worst
 paths (1,964 cells on all listed paths, 301 SLVT cells in the block).
 
+``make m2l_1100-images`` then classed the 132 swaps by the start's path
+through them under +60 ps (grade/swap_classes.py): 48 on macro to macro
+paths, 6 on port to clock-gate paths, 24 on reset to clock-gate paths, 54 on
+others, none on broadcast or address paths. It drew the grade's layout and
+its swapped cells by class (doc/images/m2l_1100_routed.png and
+m2l_1100_swaps.png). The target first failed because it wrote into
+build/m2l_1100/paths without making it, which only m2l_1100-paths did; it
+now makes the folder.
+
 3 The Other 1.1 and Grade Steps
 ===============================
 

@@ -60,11 +60,12 @@ Main builds all three levels from the mended RTL.
 
 ![Routed m2l_1100 block](doc/images/m2l_1100_routed.png)
 
-The picture is the routed grade of run 29 (release 1.2), equal to 1.1 in every
-shape but the swapped cells' Vt layers. The picture of those cells by the
-class of the path through them is doc/images/m2l_1100_swaps.png, beside
-doc/images/m2l_1100_paths.png of the 30 endpoints that failed at 909 ps before
-the round (run 27).
+The picture is the routed grade of main on the mended layout (run 46),
+equal to its 1.1 block in every shape but the 132 swapped cells' Vt layers.
+The picture of those cells by the class of the path through them is
+doc/images/m2l_1100_swaps.png (run 46), beside doc/images/m2l_1100_paths.png
+of the 30 endpoints that failed at 909 ps before the round on the layout of
+release 1.1 (run 27).
 
 ## Releases
 

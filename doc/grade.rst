@@ -293,6 +293,30 @@ The grade's worst endpoint is the operator buffer's data gate enable at
 +17.3 ps. Two cells of its path were left in their flavor, because their
 swap would take the fill count's hold at FF to +10.4 ps or below.
 
+On the layout of the mended step start (m2l Interface Specification, section
+2.5) the same scripts chose 132 swaps on the new 1.1 database. The results
+are listed in the following table (Run 46, working build; Run 47, make
+signoff).
+
+=========================================  ==========================================
+Aim                                        Result on the mended layout
+=========================================  ==========================================
+Setup at SS in func of at least +15 ps     +17.2 ps (132 swaps), at the same data
+                                           gate enable
+Hold at FF no lower than +9.8 ps           +8.6 ps, not met as written: the mended
+                                           1.1 block itself is at +8.6 ps at FF, at
+                                           lane 3's working bank write data, on a
+                                           path through no swapped cell
+No broadcast or address path under +25 ps  none under +120 ps
+SLVT share well inside 28 %                0.6 % (301 of 47,699 cells)
+Nets rerouted                              0
+=========================================  ==========================================
+
+The hold aim was set from release 1.1's figure so that no swap takes a path
+below the start's hold; the rule of the choice (+12 ps on any path through a
+swapped cell) held, and set back two swaps (u_opbuf/_1492_ and input681). The
+figure of +9.8 ps itself is not reached, because the start is lower.
+
 The round writes into a flow variant of its own
 (build/flow/results/asap7/m2l/grade1100), never into the 1.1 results, and
 reads the grade's constraints from the design copy. The copy's

@@ -16,31 +16,31 @@ m2l,timed_endpoints,23281
 m2l,wire_length_um,254101
 m2l_1100,bench_cycles,38926
 m2l_1100,bench_step_cycles,974
-m2l_1100,cell_area_um2,6373.87
+m2l_1100,cell_area_um2,6374.62
 m2l_1100,core_area_um2,19053
 m2l_1100,die_area_um2,19662.7
 m2l_1100,excepted_endpoints,212
 m2l_1100,exceptions,21
-m2l_1100,hold_slack_ns,0.009813
+m2l_1100,hold_slack_ns,0.008581
 m2l_1100,max_delays_ns,0.909
 m2l_1100,period_ns,0.909
-m2l_1100,power_mw,63.4506
-m2l_1100,setup_slack_ns,0.017271
-m2l_1100,synth_cells,40705
-m2l_1100,timed_endpoints,23451
-m2l_1100,wire_length_um,257985
+m2l_1100,power_mw,63.4555
+m2l_1100,setup_slack_ns,0.017229
+m2l_1100,synth_cells,40738
+m2l_1100,timed_endpoints,23456
+m2l_1100,wire_length_um,261784
 m2l_eco1,bench_cycles,38926
 m2l_eco1,bench_step_cycles,974
-m2l_eco1,cell_area_um2,6373.87
+m2l_eco1,cell_area_um2,6374.62
 m2l_eco1,core_area_um2,19053
 m2l_eco1,die_area_um2,19662.7
 m2l_eco1,excepted_endpoints,212
 m2l_eco1,exceptions,21
-m2l_eco1,hold_slack_ns,0.009813
+m2l_eco1,hold_slack_ns,0.008581
 m2l_eco1,max_delays_ns,1
 m2l_eco1,period_ns,1
-m2l_eco1,power_mw,111.376
-m2l_eco1,setup_slack_ns,0.043258
-m2l_eco1,synth_cells,40705
-m2l_eco1,timed_endpoints,23451
-m2l_eco1,wire_length_um,257985
+m2l_eco1,power_mw,111.383
+m2l_eco1,setup_slack_ns,0.024423
+m2l_eco1,synth_cells,40738
+m2l_eco1,timed_endpoints,23456
+m2l_eco1,wire_length_um,261784

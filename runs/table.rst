@@ -436,3 +436,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 47
+     - 2026-12-26
+     - make signoff in a clean clone of efd54fd, all three levels: 1.0 netlist, DEF and parasitics as in runs 43 and 44, the 1.1 ECO as run 45 (two DRT-1231 stops, third attempt clean) and the grade as run 46; every step passed, SIGNOFF PASS m2l, m2l_eco1 and m2l_1100 (figures of the grade at 909 ps)
+     - +17.2
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - \-

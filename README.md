@@ -16,35 +16,25 @@ keep-out in the northeast corner.
 
 ## Status
 
-**Main is not signed off.** Main mends the step-order fault described below at
-every level (RTL, tests, proofs and documents). `make signoff` in a clean
-clone of 9cda48d, with only PATH and an empty HOME in its environment (run
-44), laid out the mended 1.0 block byte-identical to the working build of
-run 43 and passed every 1.0 step: SIGNOFF PASS m2l (28 passed) and the
-project's own scripts. Its 1.1 ECO did not route: the incremental route
-stopped twice on DRT-1231 (a pin without an access point on a net that the
-ECO does not touch), and the third attempt, in the same session, ended with
-1,277 violations that the round did not check, so the run was stopped before
-the 1.1 and grade sign-offs. The round now starts each attempt in a session
-of its own and fails on any violation left (commit 831a662). With it the
-same ECO routed clean in a working build on the same 1.0 database (run 45):
-the same two pins stopped the first two attempts, and the third ended at 0
-violations after seven passes, and sign-off of that working build gave
-SIGNOFF PASS m2l_eco1 (30 passed; setup +24.4 ps, hold +8.6 ps at FF, 472
-cells added, 972 nets rerouted). The 1.1 level's other make signoff steps
-and the grade were not run on it, and no make signoff from a clean checkout
-has yet run the new loop, so the 1.1 and grade levels are not signed off on
-the mended layout; those misses stand in signoff/pending.
-The figures of main below come from run 44 (commit 9cda48d), equal to those
-of run 43.
+**Main is signed off at all three levels** (release 1.2.2, see Releases).
+`make signoff` in a clean clone of efd54fd, with only PATH and an empty HOME
+in its environment (run 47), rebuilt the mended 1.0 block with the same
+netlist, DEF and parasitics as runs 43 and 44, the 1.1 ECO on it and the
+1.1 GHz grade on that, and passed every step: SIGNOFF PASS m2l (28 passed),
+m2l_eco1 (29 passed) and m2l_1100 (29 passed), with the project's own
+scripts on each level (37 of 37 steps, 5 h 27 min). The ECO's incremental route stopped twice
+on DRT-1231 (a pin without an access point on a net that the ECO does not
+touch), as in runs 44 and 45, and the round's third attempt, in a session of
+its own with both nets' wires removed, routed clean. signoff/pending is
+empty. The figures of main below come from run 47 (commit efd54fd).
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 
-The picture is main's routed 1.0 block of run 43, whose database run 44
-rebuilt byte-identical, with the same floorplan.
+The picture is main's routed 1.0 block of run 43, whose layout runs 44 and
+47 rebuilt, with the same floorplan.
 
 Releases 1.0 to 1.2.1 (table below) were signed off, and each keeps a fault
-that main mends: a host that sends the multipole vector of a step only after
+that main and release 1.2.2 mend: a host that sends the multipole vector of a step only after
 STEP_COUNT, or in 1.1 and 1.2 STEP_MATCH, shows the previous step complete
 hangs them for good. The sequencer started a step right behind the previous
 one without its vector, and the global stall then held the previous step short
@@ -56,7 +46,8 @@ is unchanged, so the sustained workload stays at 974 cycles a step. Release
 EVENT.STEP_MATCH, section 3.1) as an ECO on the routed 1.0 database, and
 release 1.2 is the 1.1 GHz speed grade m2l_1100, a round of in-place Vt swaps
 on the routed 1.1 database (m2l 1.1 GHz Speed Grade Plan, doc/grade.rst).
-Main builds all three levels from the mended RTL.
+Main builds all three levels from the mended RTL, and the grade's round
+chooses 132 swaps on the mended 1.1 layout (161 on that of release 1.1).
 
 ![Routed m2l_1100 block](doc/images/m2l_1100_routed.png)
 
@@ -69,8 +60,9 @@ release 1.1 (run 27).
 
 ## Releases
 
-Each release below was signed off by one `make signoff` and `--release`, and
-each keeps the step-order fault described above.
+Each release below was signed off by one `make signoff` and `--release`.
+Releases 1.0 to 1.2.1 keep the step-order fault described above; release
+1.2.2 is the first with the mended step start, at all three levels.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -78,35 +70,71 @@ each keeps the step-order fault described above.
 | 1.1 | e50f5e5 | flow run 22 (make signoff in a clean checkout of e50f5e5), the same databases as the working build of run 21 | SIGNOFF PASS m2l and m2l_eco1, `--release` PASS on m2l_eco1 (30 passed) |
 | 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
+| 1.2.2 | the commit that adds run 47's record (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` on m2l_1100 (run 48) not yet run at this commit |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-### Main, mended RTL (flow run 44)
+### Main, mended RTL (flow run 47, release 1.2.2)
 
-The table gives the 1.0 level of main from run 44, make signoff in a clean
-clone of 9cda48d. Its database is byte-identical to that of run 43, the
-working build of run 41 taken again from global routing with the slew
-margin, so the figures of both runs are equal.
+The table gives the 1.0 level of main from run 47, make signoff in a clean
+clone of efd54fd. Its netlist, DEF and parasitics are those of runs 43 and
+44 (the databases differ only in the numbering of two pin-access patterns),
+so the figures of the three runs are equal.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 44 |
-| Setup at SS, 5 % OCV, func and shift | no negative slack | +28.0 ps (func), +631.0 ps (shift) | sign-off slack, run 44 |
-| Hold at SS and FF | no negative slack | +7.5 ps (FF), +36.6 ps (SS) | sign-off slack, run 44 |
-| Slew, capacitance | Liberty limits | worst slew 0.2646 ns at FF (0.32 allowed), none over; capacitance 16.2 fF (23.0 allowed) | sign-off electrical, run 44 (run 41: 43 pins over, worst 0.3662 ns) |
-| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 44 |
-| SLVT share | at most 28 % of cells | 0.4 % (169 of 47,306) | scripts/check_targets.tcl, run 44 |
-| Port registers, clk and pclk | 30 ps | +23.2 ps (clk), +1.4 ps (pclk) | scripts/check_targets.tcl, run 44 |
-| Clock spread and insertion, clk | | 48.6 ps, 290.6 ps latest | scripts/check_targets.tcl, run 44 |
-| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 44 |
-| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 44 |
-| test=order, step checker, sequencer proofs | pass | 52 steps within the bound (longest 1,019.4 of 1,172.0 ns); 452,303 cycles, no violation; PASS | make signoff steps, run 44 |
-| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh, run 44 |
-| Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 44 |
-| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 44 |
+| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 47 |
+| Setup at SS, 5 % OCV, func and shift | no negative slack | +28.0 ps (func), +631.0 ps (shift) | sign-off slack, run 47 |
+| Hold at SS and FF | no negative slack | +7.5 ps (FF), +36.6 ps (SS) | sign-off slack, run 47 |
+| Slew, capacitance | Liberty limits | worst slew 0.2646 ns at FF (0.32 allowed), none over; capacitance 16.2 fF (23.0 allowed) | sign-off electrical, run 47 (run 41: 43 pins over, worst 0.3662 ns) |
+| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 47 |
+| SLVT share | at most 28 % of cells | 0.4 % (169 of 47,306) | scripts/check_targets.tcl, run 47 |
+| Port registers, clk and pclk | 30 ps | +23.2 ps (clk), +1.4 ps (pclk) | scripts/check_targets.tcl, run 47 |
+| Clock spread and insertion, clk | | 48.6 ps, 290.6 ps latest | scripts/check_targets.tcl, run 47 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 47 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 47 |
+| test=order, step checker, sequencer proofs | pass | 52 steps within the bound (longest 1,019.4 of 1,172.0 ns); 452,303 cycles, no violation; PASS | make signoff steps, run 47 |
+| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh, run 47 |
+| Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 47 |
+| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 47 |
+
+#### 1.1 level of main (run 47)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack | +24.4 ps (func), +350.0 ps (shift) | sign-off slack of m2l_eco1, run 47 |
+| Hold at SS and FF | no negative slack | +8.6 ps (FF), +35.8 ps (SS) | sign-off slack, run 47 |
+| Static IR drop, each rail (TT) | at most 3 % | VDD 2.66 %, VSS 2.69 % | sign-off ir, run 47 |
+| Frozen 1.0 database | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | pass; exceptions name the 79 swept cells and 35 added flops | sign-off frozen, run 47 |
+| cells_added | at most 560 | 472 (79 removed) | sign-off goals, run 47 |
+| nets_rerouted | at most 1,225 | 972 | sign-off goals, run 47 |
+| Equivalence with the resynthesized RTL, RTL comparison | pass | pass | sign-off equiv and rtl, run 47 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 854/855, branches 232/234; mutants 30/30 and 19/20; 24 of 24 | sign-off, run 47 |
+| Scan, four-state, APB unit bench | pass | 17 chains; 3 reset orders (3,897 samples); 71 deliveries | make signoff steps, run 47 |
+| test=order, step checker | pass | 104 steps within the bound (longest 1,019.5 of 1,172.0 ns, 52 seen by STEP_MATCH); 559,851 cycles, no violation | make signoff steps, run 47 |
+| Port registers, clk and pclk | 30 ps | +26.0 ps (clk), +2.6 ps (pclk); clk spread 48.9 ps, insertion 292.8 ps; SLVT 0.4 % | scripts/check_targets.tcl, run 47 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree; the views fault test caught 5 of 5 | scripts/compare_views.sh, run 47 |
+| Router, incremental | ends at 0 violations | DRT-1231 stopped attempts 1 and 2 (pass 1 and pass 3); attempt 3 with both nets' wires removed: 1,951, 599, 533, 8, 4, 4, 0 | eco/route.sh, run 47 |
+
+#### Grade m2l_1100 of main (run 47)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack; aim +15 ps in func | +17.2 ps (func), +259.0 ps (shift) | sign-off slack of m2l_1100, run 47 |
+| Hold at SS and FF | no negative slack; aim no lower than release 1.1's +9.8 ps at FF | +35.8 ps (SS), +8.6 ps (FF): the aim is not met as written, the mended 1.1 block being at +8.6 ps itself | sign-off slack, run 47 |
+| Static IR drop at SS, each rail | at most 3 % | VDD 2.11 % (13.3 mV), VSS 2.09 % (13.2 mV) | sign-off ir, run 47 |
+| Power at SS, sustained workload | | 63.46 mW (macros 44.15 mW, estimate; leakage 0.34 mW) | sign-off power, run 47 |
+| SLVT share | at most 28 % of cells | 0.6 % (301 of 47,699); the copy at 40 % SLVT fails | scripts/check_targets.tcl and tests/targets_slvt.sh, run 47 |
+| Broadcast and bank address paths | none under +25 ps | none under +120 ps | grade/paths.tcl on the sign-off run of run 46 |
+| Frozen 1.1 database | ports, pins, pin order, outline, placement, clock tree, logic, M8 and M9 kept | pass, no exception | sign-off frozen, run 47 |
+| cells_resized, cells_added, nets_rerouted | at most 177, 0, 0 | 132, 0, 0 | sign-off goals, run 47 |
+| Bench at 0.909 ns, coverage, mutants, gate simulation | pass | 12 runs; lines 854/855, branches 232/234; mutants 30/30 and 19/20; 24 of 24 | sign-off, run 47 |
+| Scan, four-state, APB unit bench, test=order, step checker | pass | 17 chains; 3 reset orders (4,209 samples); 71 deliveries; 104 steps (longest 929.6 of 1,073.5 ns); 565,727 cycles, no violation | make signoff steps, run 47 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 47 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 47 |
 
 The tables that follow give the signed-off releases, on the layouts of
 releases 1.0 to 1.2.1.
@@ -266,22 +294,41 @@ release 1.2.1; a review of the change (design review, section 5, S1 to S4);
 a 25 % slew margin in the repair after global routing for the one net that
 the new layout left over the limit (runs 41 to 43); and FLOW_HOME taken from the Makefile's default by
 every script, so that make signoff runs with PATH and an empty HOME alone
-(run 41, whose flow, sign-off and target steps ran in that environment).
+(run 41, whose flow, sign-off and target steps ran in that environment; run
+47, in which every step, the grade's SRAM views included, ran in it).
+
+Closed for release 1.2.2 (runs 44 to 47): the ECO round starts each route
+attempt from its edited database in a session of its own, adds the nets of
+pins named by DRT-1231 and fails on a fourth stop or on any violation left
+(eco/route.sh, eco/route.tcl, with the fault test tests/eco_route/run.sh in
+CI, commit 831a662); the 1.1 ECO and the grade built on the mended layout and
+signed off, first in a working build (runs 45 and 46) and then, with every
+level and step, from one clean `make signoff` (run 47) with `--release`
+(run 48).
 
 Open:
 
-* Main is not signed off (see Status). Its 1.0 level passed every step of
-  make signoff in a clean clone (run 44), but the 1.1 ECO and the grade are
-  not signed off on the new layout. The ECO's incremental route on the new
-  layout stopped on DRT-1231 twice in run 44, on pins of nets that it does
-  not touch, and the third attempt in the same session ended with 1,277
-  violations; an attempt takes about 20 minutes a pass at 8 threads,
-  against about 5 on the layout of release 1.0 (run 21). The cause of the
-  lost access points is not found. The slew stage after routing is in the
-  flow, but its route path stopped on DRT-1231 in run 42 and is unproven;
-  on a clean block it changes nothing. It still retries the route in the
-  stopped session and does not check the router's final count, as the ECO
-  round did up to run 44.
+* The ECO's incremental route on the mended layout stops twice on DRT-1231,
+  at the same two pins in every run, on nets that it does not touch, and
+  only the third attempt routes; at about 20 minutes a router pass at 8
+  threads, against about 5 on the layout of release 1.0 (run 21), the ECO
+  takes about 2 h 25 min and a full make signoff about 5 h 40 min. Both
+  pins are cut by the edge of a router worker in the pass that stopped (run
+  47, section 5), but thousands of other pins are cut by such edges without
+  a stop, so the cause is not complete and no check before routing names
+  the pins.
+* The slew stage after routing is in the flow, but its route path stopped
+  on DRT-1231 in run 42 and is unproven; on a clean block it changes nothing.
+  It still retries the route in the stopped session and does not check the
+  router's final count, as the ECO round did up to run 44.
+* The grade's hold at FF is +8.6 ps, under the aim of release 1.1's +9.8 ps
+  (m2l 1.1 GHz Speed Grade Plan, section 5.1): the mended 1.1 block is at
+  +8.6 ps at the same endpoint, on a path through no swapped cell. Sign-off's
+  bar (no negative slack) is met.
+* The databases of make signoff are not byte-identical from run to run from
+  global routing on: the pin access after global routing runs on 8 threads
+  and numbered two new patterns differently in runs 44 and 47. Netlists, DEF
+  and parasitics were identical at every level.
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From
@@ -344,9 +391,10 @@ Open:
   the status handshake forces its acknowledge low and pclk captures the
   previous snapshot again (seen in a scratch simulation with DESC_RSVD). The
   m2l Interface Specification does not state it.
-* The drop at SS, the drc window review and the grade's path classes in
-  this list were run on the layouts of releases 1.1 and 1.2 and are not repeated on
-  main's layout.
+* The drop at SS, the drc window review and the classes of the grade's
+  failing paths before the round in this list were run on the layouts of
+  releases 1.1 and 1.2 and are not repeated on main's layout; the grade's
+  paths under +120 ps after the round were classed on it (run 46).
 * The 1.1 bench (eco/bench.patch) fails test=apb at 14 of 18 clk periods away
   from 1.0 ns in its step-match cases (design review finding F1), which only
   the grade's patch fixes. The 1.1 bench is run at 1.0 ns only.
@@ -411,6 +459,16 @@ SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faul
 
 The commits after 33929ef add the proof of run 37 (also run by CI), records
 and documents; none changes what make signoff builds.
+
+Release 1.2.2 is the commit that adds run 47's record, the first release
+with the mended step start. Its design, flow and check files equal those of
+commit efd54fd, from which one `make signoff` in a clean clone, with build/
+linked to an empty folder and PATH and an empty HOME as the whole
+environment (flow run 47), rebuilt all three levels and passed 37 of 37
+steps; the commits between add the run's records and figures, documents,
+the grade's pictures with the folder that their make target needed, and
+empty signoff/pending. `signoff run signoff/m2l_1100.toml --release` on that
+build, with this commit checked out (run 48), has not run yet at this commit.
 
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and

@@ -1,6 +1,6 @@
-=====================================================================
-Run 47: make signoff of the Mended Design at All Levels, Clean Clone
-=====================================================================
+===============================================================================
+Runs 47 and 48: make signoff of the Mended Design at All Levels (Release 1.2.2)
+===============================================================================
 
 ``make signoff`` was run in a fresh clone of commit efd54fd with build/
 linked to an empty folder and PATH and an empty HOME as the whole
@@ -192,3 +192,26 @@ needs (the pattern's other access points, which the database interfaces
 used here do not list) was not found, so no check before routing can name
 the pins yet. Destroying the net's wires, as eco/route.sh does, leaves the
 router to find the pin from its guides.
+
+6 Release Check (Run 48)
+========================
+
+Commit 6142f9d adds this record (up to section 5), runs/signoff.csv as the
+run wrote it, and empties signoff/pending; its design, flow and check files
+equal those of efd54fd. ``signoff run signoff/m2l_1100.toml --release --out
+build/signoff/m2l_1100_release -j 12`` on the build of run 47, with 6142f9d
+checked out in the clone, ran from 06:04 to 06:23 UTC and gave:
+
+::
+
+   PASS  frozen       9 of 9 items passed, 337 s
+   PASS  drc          3 of 3 items passed, 928 s
+   PASS  mutants      2 of 2 items passed, 960 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff lock`` then passed in the clone (LOCK PASS: 0 of 44 locked files
+missing or changed, 0 pending rows). The release check was run on the
+grade, as for releases 1.2 and 1.2.1; m2l and m2l_eco1 were signed off by
+run 47's make signoff and not run again with --release.

@@ -445,3 +445,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 48
+     - 2026-12-26
+     - ``signoff run signoff/m2l_1100.toml --release`` on the build of run 47 with 6142f9d checked out: SIGNOFF PASS (30 passed), release 1.2.2
+     - +17.2
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - \-

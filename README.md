@@ -16,7 +16,7 @@ keep-out in the northeast corner.
 
 ## Status
 
-**Main is signed off at all three levels** (release 1.2.2, see Releases).
+**Main is signed off at all three levels** (release 1.2.2, commit 6142f9d, see Releases).
 `make signoff` in a clean clone of efd54fd, with only PATH and an empty HOME
 in its environment (run 47), rebuilt the mended 1.0 block with the same
 netlist, DEF and parasitics as runs 43 and 44, the 1.1 ECO on it and the
@@ -70,7 +70,7 @@ Releases 1.0 to 1.2.1 keep the step-order fault described above; release
 | 1.1 | e50f5e5 | flow run 22 (make signoff in a clean checkout of e50f5e5), the same databases as the working build of run 21 | SIGNOFF PASS m2l and m2l_eco1, `--release` PASS on m2l_eco1 (30 passed) |
 | 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
-| 1.2.2 | the commit that adds run 47's record (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` on m2l_1100 (run 48) not yet run at this commit |
+| 1.2.2 | 6142f9d (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
@@ -297,7 +297,7 @@ every script, so that make signoff runs with PATH and an empty HOME alone
 (run 41, whose flow, sign-off and target steps ran in that environment; run
 47, in which every step, the grade's SRAM views included, ran in it).
 
-Closed for release 1.2.2 (runs 44 to 47): the ECO round starts each route
+Closed for release 1.2.2 (runs 44 to 48): the ECO round starts each route
 attempt from its edited database in a session of its own, adds the nets of
 pins named by DRT-1231 and fails on a fourth stop or on any violation left
 (eco/route.sh, eco/route.tcl, with the fault test tests/eco_route/run.sh in
@@ -460,15 +460,26 @@ SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faul
 The commits after 33929ef add the proof of run 37 (also run by CI), records
 and documents; none changes what make signoff builds.
 
-Release 1.2.2 is the commit that adds run 47's record, the first release
-with the mended step start. Its design, flow and check files equal those of
-commit efd54fd, from which one `make signoff` in a clean clone, with build/
-linked to an empty folder and PATH and an empty HOME as the whole
-environment (flow run 47), rebuilt all three levels and passed 37 of 37
-steps; the commits between add the run's records and figures, documents,
-the grade's pictures with the folder that their make target needed, and
-empty signoff/pending. `signoff run signoff/m2l_1100.toml --release` on that
-build, with this commit checked out (run 48), has not run yet at this commit.
+Release 1.2.2 is commit 6142f9d, the first release with the mended step
+start. Its design, flow and check files equal those of commit efd54fd, from
+which one `make signoff` in a clean clone, with build/ linked to an empty
+folder and PATH and an empty HOME as the whole environment (flow run 47),
+rebuilt all three levels and passed 37 of 37 steps; the commits between add
+the run's records and figures, documents, the grade's pictures with the
+folder that their make target needed, and empty signoff/pending. `signoff run
+signoff/m2l_1100.toml --release` on that build, with 6142f9d checked out
+(run 48, 19 min at 12 jobs), gave:
+
+```
+PASS  drc          3 of 3 items passed, 928 s
+PASS  goals        6 of 6 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+`signoff lock` then passed in the clone (LOCK PASS). The commits after
+6142f9d add this release check to the records; none changes what make
+signoff builds.
 
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and

@@ -257,10 +257,18 @@ therefore paired with a capture, as follows.
   cycle and from the register otherwise. A new word is read only at an
   unfrozen edge, when the last entry of the previous word leaves S2, so the
   register never loses a word that S2 still needs.
-* Working bank data and local-accumulator data. The stage register after the
-  macro is frozen with its stage. A holding register catches the macro output
-  at the first frozen edge after a read, and the stage register loads from the
-  holding register at the next unfrozen edge.
+* Working bank data. The stage register after the macro is frozen with its
+  stage. A holding register catches the macro output at the first frozen edge
+  after a read, and the stage register loads from the holding register at the
+  next unfrozen edge.
+* Local-accumulator data. The pass 3 read of a step after the first of a
+  sweep is used from the read port in the next cycle, without a holding
+  register, because no stall meets that cycle. The accumulator condition
+  holds only a sweep's first step, which reads nothing, and the source
+  condition holds only a pass 1 entry; a step starts behind another only
+  with its whole vector written (section 5), so no source stall arises while
+  an older step is in flight. Both facts are proved on the sequencer, spine
+  and stall unit (tests/formal/seq_stall/run.sh).
 
 6.3 Operator buffer
 -------------------

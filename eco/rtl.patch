@@ -1,6 +1,6 @@
 diff -ruN orig/rtl/m2l_apb.sv new/rtl/m2l_apb.sv
---- orig/rtl/m2l_apb.sv	2026-12-23 08:56:45.975110799 +0000
-+++ new/rtl/m2l_apb.sv	2026-12-23 09:14:44.243762757 +0000
+--- orig/rtl/m2l_apb.sv	2026-12-26 07:37:01.376677369 +0000
++++ new/rtl/m2l_apb.sv	2026-12-26 07:37:01.382088073 +0000
 @@ -15,9 +15,7 @@
      input  logic                  penable,
      input  logic                  pwrite,
@@ -11,7 +11,7 @@ diff -ruN orig/rtl/m2l_apb.sv new/rtl/m2l_apb.sv
      output logic [31:0]           prdata,
      output logic                  pready,
      output logic                  pslverr,
-@@ -33,22 +31,29 @@
+@@ -34,22 +32,29 @@
      input  logic [EVENT_BITS-1:0] snapshot_events
  );
  
@@ -53,7 +53,7 @@ diff -ruN orig/rtl/m2l_apb.sv new/rtl/m2l_apb.sv
  
    // The acknowledge synchronizer is not cleared by presetn, so the handshake
    // keeps running through a register reset and the snapshot stays current.
-@@ -79,6 +84,16 @@
+@@ -86,6 +91,16 @@
      end
    end
  
@@ -70,7 +70,7 @@ diff -ruN orig/rtl/m2l_apb.sv new/rtl/m2l_apb.sv
    // ==========================================================================
    // Access decode
    // ==========================================================================
-@@ -109,11 +124,15 @@
+@@ -116,11 +131,15 @@
          read_value = status_step_count;
        end
        ADDRESS_EVENT: begin
@@ -88,7 +88,7 @@ diff -ruN orig/rtl/m2l_apb.sv new/rtl/m2l_apb.sv
          read_only  = 1'b0;
        end
        default: begin
-@@ -128,15 +147,36 @@
+@@ -135,15 +154,36 @@
    assign prdata       = (access && !pwrite) ? read_value : 32'd0;
  
    // ==========================================================================
@@ -129,8 +129,8 @@ diff -ruN orig/rtl/m2l_apb.sv new/rtl/m2l_apb.sv
    logic irq_register;
  
 diff -ruN orig/rtl/m2l_pkg.sv new/rtl/m2l_pkg.sv
---- orig/rtl/m2l_pkg.sv	2026-12-23 08:56:45.975285747 +0000
-+++ new/rtl/m2l_pkg.sv	2026-12-23 08:57:06.090765721 +0000
+--- orig/rtl/m2l_pkg.sv	2026-12-26 07:37:01.377034843 +0000
++++ new/rtl/m2l_pkg.sv	2026-12-26 07:37:01.381157713 +0000
 @@ -27,20 +27,23 @@
    localparam int OUTPUT_SHIFT = 4;
  

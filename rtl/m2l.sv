@@ -374,6 +374,7 @@ module m2l
 
   logic                  status_request;
   logic                  status_acknowledge;
+  logic                  snapshot_phase;
   logic                  busy;
   logic [EVENT_BITS-1:0] events;
   logic                  snapshot_busy;
@@ -398,6 +399,7 @@ module m2l
       .rst                (rst),
       .request            (status_request),
       .acknowledge        (status_acknowledge),
+      .snapshot_phase     (snapshot_phase),
       .busy               (busy),
       .sweep_open         (sweep_open),
       .tag                (last_tag),
@@ -426,6 +428,7 @@ module m2l
       .irq                (irq),
       .request            (status_request),
       .acknowledge        (status_acknowledge),
+      .snapshot_phase     (snapshot_phase),
       .snapshot_busy      (snapshot_busy),
       .snapshot_sweep_open(snapshot_sweep_open),
       .snapshot_tag       (snapshot_tag),

@@ -26,6 +26,7 @@ module m2l_apb
     // Handshake with the core
     output logic                  request,
     input  logic                  acknowledge,
+    input  logic                  snapshot_phase,
     input  logic                  snapshot_busy,
     input  logic                  snapshot_sweep_open,
     input  logic [7:0]            snapshot_tag,
@@ -59,13 +60,19 @@ module m2l_apb
       .data_out(acknowledge_sync)
   );
 
-  // The snapshot is stable once the acknowledge matches the request. It is
-  // captured and the next request is sent in the same cycle. In reset the
+  // The snapshot is stable once the acknowledge matches the request, and the
+  // next request is sent in that cycle. The snapshot is captured then only
+  // if its phase also matches the request: an acknowledge forced low by a
+  // core reset answers nothing, and the snapshot that it finds was loaded by
+  // the answer before, which has been captured or lost already. In reset the
   // request is set from the acknowledge, which also resolves its start value.
-  assign capture = acknowledge_sync == request;
+  logic answered;
+
+  assign answered = acknowledge_sync == request;
+  assign capture  = answered && (snapshot_phase == request);
 
   always_ff @(posedge pclk) begin
-    if (capture || rst) begin
+    if (answered || rst) begin
       request <= !acknowledge_sync;
     end
   end

@@ -443,36 +443,16 @@ module m2l_lane
   // S10 accumulator add and write
   // ==========================================================================
 
-  // Accumulator data hold, as for the working bank. The emitter's reads
-  // never load it.
-  logic        accum_read_pending;
-  logic        accum_hold_valid;
-  logic [63:0] accum_hold_data;
-  logic [63:0] accum_data;
+  // The accumulator data is taken from the bank's read port in the cycle
+  // after the pass 3 read, which no stall meets (m2l Multipole-to-Local
+  // Translation Engine, section 6.2). The emitter reads only in cycles
+  // without a pass access.
   logic [31:0] previous_real;
   logic [31:0] previous_imag;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accum_read_pending <= 1'b0;
-      accum_hold_valid   <= 1'b0;
-    end else begin
-      accum_read_pending <= accumulator_read;
-      accum_hold_valid   <= stall && (accum_hold_valid || accum_read_pending);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accum_read_pending) begin
-      accum_hold_data <= accum_read_data;
-    end
-  end
-
-  assign accum_data = accum_hold_valid ? accum_hold_data : accum_read_data;
-
   // The first step of a sweep writes without reading
-  assign previous_real = s10_first ? 32'd0 : accum_data[31:0];
-  assign previous_imag = s10_first ? 32'd0 : accum_data[63:32];
+  assign previous_real = s10_first ? 32'd0 : accum_read_data[31:0];
+  assign previous_imag = s10_first ? 32'd0 : accum_read_data[63:32];
 
   assign accum_write_enable = s10_accumulate && !stall;
   assign accum_write_addr   = s10_out_index;

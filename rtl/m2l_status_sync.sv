@@ -20,6 +20,7 @@ module m2l_status_sync
     input  logic [EVENT_BITS-1:0] events,
 
     // Snapshot, stable from one answer to the next
+    output logic                  snapshot_phase,
     output logic                  snapshot_busy,
     output logic                  snapshot_sweep_open,
     output logic [7:0]            snapshot_tag,
@@ -57,9 +58,13 @@ module m2l_status_sync
   // The snapshot has no reset. pclk may be capturing it when rst_n arrives,
   // and a reset would change it under that capture. It changes only with an
   // answer, and the first answer after a reset comes long after any capture
-  // that began before it.
+  // that began before it. Its phase is the acknowledge of the answer that
+  // loaded it. A reset forces the acknowledge low without an answer, and the
+  // register side then finds the phase apart from the acknowledge and does
+  // not take the snapshot again.
   always_ff @(posedge clk) begin
     if (answer && !rst) begin
+      snapshot_phase      <= request_sync;
       snapshot_busy       <= busy;
       snapshot_sweep_open <= sweep_open;
       snapshot_tag        <= tag;

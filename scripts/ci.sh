@@ -34,6 +34,7 @@ step function      signoff run signoff/m2l.toml --only lock,design,bench,coverag
 step fourstate     bash tests/fourstate/run.sh
 step step_check    bash tests/step_check/run.sh
 step step_order    bash tests/step_order/run.sh .
+step event_reset   bash tests/event_reset/run.sh .
 step seq_proof     bash tests/formal/seq_stall/run.sh
 
 # 1.1 GHz grade: its bench at 0.909 ns and the SRAM view check

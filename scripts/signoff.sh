@@ -54,6 +54,7 @@ fi
   step fourstate bash tests/fourstate/run.sh "$results/6_final.v"
   step step_check bash tests/step_check/run.sh
   step step_order bash tests/step_order/run.sh .
+  step event_reset bash tests/event_reset/run.sh .
   step seq_proof  bash tests/formal/seq_stall/run.sh
   step targets   env M2L_TARGETS_ODB="$results/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_targets.tcl
   step floorplan env M2L_CHECK_ODB="$results/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
@@ -74,6 +75,7 @@ if [ -f "$eco/6_final.odb" ] && [ -f "$eco/6_final.v" ]; then
     step eco1_unit      sh build/eco1/src/tests/unit/apb/run.sh
     step eco1_step_check bash tests/step_check/run.sh build/eco1/src
     step eco1_step_order bash tests/step_order/run.sh build/eco1/src
+    step eco1_event_reset bash tests/event_reset/run.sh build/eco1/src
     step eco1_targets   env M2L_TARGETS_ODB="$eco/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_targets.tcl
     step eco1_floorplan env M2L_CHECK_ODB="$eco/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
     step eco1_handoff   make handoff HANDOFF_RESULTS="$eco" HANDOFF_OUT=build/handoff-1.1
@@ -100,6 +102,7 @@ if [ -f "$eco/6_final.odb" ]; then
       step grade_unit      sh build/m2l_1100/src/tests/unit/apb/run.sh
       step grade_step_check bash tests/step_check/run.sh build/m2l_1100/src
       step grade_step_order bash tests/step_order/run.sh build/m2l_1100/src
+      step grade_event_reset bash tests/event_reset/run.sh build/m2l_1100/src
       step grade_targets   env M2L_TARGETS_ODB="$grade/6_final.odb" M2L_TARGETS_SDC=build/m2l_1100/src/constraints/m2l_func.sdc openroad -no_init -threads 4 -exit scripts/check_targets.tcl
       step grade_slvt      bash tests/targets_slvt.sh "$grade/6_final.odb"
       step grade_floorplan env M2L_CHECK_ODB="$grade/6_final.odb" openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  Step start, source stall and accumulator hold proofs
+# run.sh  Step start, source stall and accumulator read proofs
 # ============================================================================
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -134,7 +134,7 @@ depth 1001
 skip 1000" m2l_seq.sv "$pre_mend_old" "$pre_mend_new" > "$work/any_vector.txt" &
 early_job=$!
 
-# Counter-run of the accumulator hold on the same rule. The host sends two
+# Counter-run of the accumulator read on the same rule. The host sends two
 # vectors and the first eight beats of a third. The third step starts behind
 # the second, a non-first step, and pass 1 stalls at coefficient 5 while the
 # second step's last row end has just been read in S9. Writing the VCD of
@@ -164,7 +164,7 @@ later=$(cat "$work/later_step.txt")
 echo "step start at any entry (must fail): $weak"
 echo "step start before its vector (must fail): $early"
 echo "later step's pass 3 entries under the stall (must fail): $later"
-echo "step start never under the spine stall, no source stall with two steps in flight, no later step's pass 3 entry in S4 to S10 under the stall, accumulator hold never set: $result"
+echo "step start never under the spine stall, no source stall with two steps in flight, no later step's pass 3 entry in S4 to S10 under the stall, no stall in the cycle after an accumulator read: $result"
 
 if [[ $weak != FAIL*no_start_under_stall* ]]; then
   echo "STEP STALL PROOF FAIL: the step start counter-run did not fail"
@@ -172,8 +172,8 @@ if [[ $weak != FAIL*no_start_under_stall* ]]; then
 elif [[ $early != FAIL*no_source_stall_in_flight* ]]; then
   echo "STEP STALL PROOF FAIL: the source stall counter-run did not fail"
   exit 1
-elif [[ $later != FAIL*no_later_pass3_under_stall* || $later != FAIL*accum_hold_clear* ]]; then
-  echo "STEP STALL PROOF FAIL: the accumulator hold counter-run did not fail"
+elif [[ $later != FAIL*no_later_pass3_under_stall* || $later != FAIL*accum_read_unstalled* ]]; then
+  echo "STEP STALL PROOF FAIL: the accumulator read counter-run did not fail"
   exit 1
 elif [[ $result == PASS* ]]; then
   echo "STEP STALL PROOF PASS"

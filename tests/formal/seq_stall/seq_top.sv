@@ -291,27 +291,31 @@ module seq_top
     later_pass3[10] = u_bcast.shadow_valid[10] && (s10_pass == 2'd3) && !s10_first;
   end
 
-  // Accumulator hold flops of a lane, fed as in m2l_lane
+  // A lane's pass 3 accumulator read of the cycle before, and whether a stall
+  // has ever met the cycle after such a read. The lane uses the bank's read
+  // port in the cycle after the read without a holding register, so no stall
+  // may meet that cycle. The flag stays set, so that a counter-run checked
+  // at its last step alone still sees an earlier meeting.
   logic accum_read_pending;
-  logic accum_hold_valid;
+  logic accum_read_stalled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       accum_read_pending <= 1'b0;
-      accum_hold_valid   <= 1'b0;
+      accum_read_stalled <= 1'b0;
     end else begin
       accum_read_pending <= u_bcast.accumulator_read;
-      accum_hold_valid   <= stall_lane[0] && (accum_hold_valid || accum_read_pending);
+      accum_read_stalled <= accum_read_stalled || (stall_lane[0] && accum_read_pending);
     end
   end
 
-  if (LOADER) begin : gen_hold_check
+  if (LOADER) begin : gen_read_check
     always_comb begin
       if (reset_seen && !rst) begin
         if (stall_spine) begin
           no_later_pass3_under_stall : assert (!(|later_pass3));
         end
-        accum_hold_clear : assert (!accum_hold_valid);
+        accum_read_unstalled : assert (!accum_read_stalled);
       end
     end
   end

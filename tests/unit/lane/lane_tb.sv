@@ -114,7 +114,7 @@ module lane_tb;
   int count_single_entry_rows;
   int count_stall_after_bank_read;
   int count_long_stall_after_bank_read;
-  int count_stall_after_accum_read;
+  int count_stall_withheld_after_accum_read;
   int count_stall_on_pass_write;
   int count_stall_on_accum_write;
   int count_load_in_stall;
@@ -590,16 +590,21 @@ module lane_tb;
     bit pass_write;
     bit accum_read;
 
+    // The lane uses a pass 3 accumulator read in the next cycle without a
+    // holding register, and the block never stalls that cycle (m2l
+    // Multipole-to-Local Translation Engine, section 6.2), so a stall drawn
+    // for it is withheld.
     stall_value = choose_stall();
+    if (stall_value && previous_accum_read) begin
+      stall_value = 1'b0;
+      count_stall_withheld_after_accum_read++;
+    end
     pass_write  = pass_write_due(stall_value);
     accum_read  = accum_read_due(stall_value);
 
     // Coverage of stall alignments
     if (stall_value && previous_bank_read) begin
       count_stall_after_bank_read++;
-    end
-    if (stall_value && previous_accum_read) begin
-      count_stall_after_accum_read++;
     end
     if (stall_value && shadow[9].valid && shadow[9].row_end && shadow[9].pass != 2'd3) begin
       count_stall_on_pass_write++;
@@ -811,7 +816,7 @@ module lane_tb;
     require(count_single_entry_rows, "single-entry rows");
     require(count_stall_after_bank_read, "stall after bank read");
     require(count_long_stall_after_bank_read, "long stall after bank read");
-    require(count_stall_after_accum_read, "stall after accumulator read");
+    require(count_stall_withheld_after_accum_read, "stall withheld after accumulator read");
     require(count_stall_on_pass_write, "stall on pass write");
     require(count_stall_on_accum_write, "stall on accumulator write");
     require(count_load_in_stall, "load during stall");

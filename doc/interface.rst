@@ -127,10 +127,11 @@ beat of the sweep, and EVENT.SWEEP_DONE is set when that beat is taken. While
 ``le_tvalid`` is low, ``le_tdata`` and ``le_tlast`` keep the values of the last
 beat offered, and they are 0 after reset.
 
-The emitter reads the first coefficient of a beat only while fewer than two
-earlier beats are read and not yet taken. While it waits with two such beats, a
-beat taken at edge T lets the first coefficient of the next beat be read at
-edge T + 1.
+The emitter reads one coefficient at each edge, the two of a beat at
+consecutive edges, but it reads the first coefficient of a beat only while
+fewer than two earlier beats are read and not yet taken. While it waits with
+two such beats, a beat taken at edge T lets the first coefficient of the next
+beat be read at edge T + 1.
 
 2.5 Step timing
 ---------------

@@ -339,8 +339,8 @@ rule. The findings are listed in the following table.
    * - S1
      - The local-accumulator hold of each lane acts only when a frozen edge follows a pass 3 accumulator read of a later step of a sweep. No stall can now come there, so the hold is never set, the phase of test=stalls that caught mutant 17 no longer reaches its case, and that mutant survives.
      - medium
-     - The hold stays in the lanes, as no RTL beyond the step start changes. That no later step's pass 3 entry is in S4 to S10 under the stall, and that the hold is never set, is proved, which shows mutant 17 and the default draw's survivor (accum_read_pending of lane 3 held at 1) to change no output.
-     - tests/formal/seq_stall/run.sh, third property and its counter-run on the step start of release 1.2.1 (run 39); sign-off coverage lists the hold branch of m2l_lane.sv as not reached
+     - The hold is removed from the lanes, which use the bank's read port in the cycle after a pass 3 read. That no later step's pass 3 entry is in S4 to S10 under the stall, and that no stall meets the cycle after a pass 3 accumulator read, is proved.
+     - tests/formal/seq_stall/run.sh, third and fourth properties and the counter-run on the step start of release 1.2.1, which fails on both (run 49); sign-off mutants of 1.0, 30 of 30 and 20 of 20 caught (run 49)
    * - S2
      - The locked 1.1 bench expects a step whose beat 11 is withheld to start 960 cycles after its predecessor, so test=stalls of 1.1 and the grade fails on the changed start.
      - medium

@@ -216,7 +216,9 @@ therefore return the same STATUS and STEP_COUNT.
 
 An EVENT bit is set by
 its event and cleared by writing 1 to it. When a set and a clear meet in one
-pclk cycle, the bit stays set. ``irq`` is a register that is high while any EVENT bit and its IRQ_ENABLE
+pclk cycle, the bit stays set. Each core event sets its bit at one delivery
+edge at most, whatever the timing of either reset, so a bit that the host has
+cleared stays clear until a new event. ``irq`` is a register that is high while any EVENT bit and its IRQ_ENABLE
 bit are both set. It changes at the same pclk edge as EVENT or IRQ_ENABLE.
 All 12 address bits are decoded, so an unaligned address is unlisted. Bits
 not named in the table read 0 and ignore writes.
@@ -327,7 +329,8 @@ rst_n     32 clk cycles   Clears the core: operator buffers free, descriptor
                           snapshot after the reset, which shows the cleared
                           core, and TAG then reads 0 until a step completes.
                           Core events up to 20 ns before rst_n falls may be
-                          lost.
+                          lost. A snapshot already delivered is never
+                          delivered again, so no event is reported twice.
 presetn   8 pclk cycles   Clears EVENT, IRQ_ENABLE, STEP_TARGET and ``irq``.
                           The core runs on, and core events while presetn is
                           asserted are lost. Core events up to 20 ns before

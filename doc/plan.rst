@@ -321,7 +321,14 @@ pclk     pclk    5.0 ns             10 ns         30 ps, 8 ps
 
 Every crossing goes through a synchronizer wrapper and is bounded at 1.0 ns (0.909 ns in the 1.1 GHz grade) by
 set_max_delay. Core status reaches the APB registers by a toggle handshake,
-whose data register is stable while the pclk side captures it.
+whose data register is stable while the pclk side captures it. The core
+answers a toggled request by loading the snapshot and copying the request to
+its acknowledge, and the snapshot carries that acknowledge as its phase. The
+core reset forces the acknowledge low without an answer, while the snapshot,
+which has no reset, keeps its phase. The pclk side sends its next request
+whenever the synchronized acknowledge equals its request, but captures the
+snapshot only when the phase equals the request too, so a forced acknowledge
+never delivers a snapshot a second time.
 
 Each domain has its own active-low reset, ``rst_n`` for clk and ``presetn`` for
 pclk. Each is synchronized by two stages in its own domain and then used

@@ -145,9 +145,9 @@ in the following table.
 Mutant                                   Outcome
 =======================================  =================================================
 17: lane 3 accumulator hold register,    caught by a new phase of test=stalls up to
-bit 2 lost on each edge without a read   release 1.2.1, proved to change no output
-                                         since the step start waits for a whole
-                                         vector (section 7)
+bit 2 lost on each edge without a read   release 1.2.1; the hold is removed, since
+                                         no stall meets it once the step start
+                                         waits for a whole vector (section 7)
 91: ``stall`` taken as 0 in the          survivor, argued to change no output, checked
 sequencer's step start                   in every bench cycle, proved
 16: read enable of lane 2's working      survivor, argued to change no output, key step
@@ -167,8 +167,8 @@ accumulator write, so every step period must be 960 cycles, or 970 at a sweep
 start and before a step whose beat is withheld, plus max(0, delay - 5) frozen
 edges (m2l Interface Specification, sections 2.3 and 2.5). The 970 comes from
 tb/step_start.patch, applied after the locked 1.1 bench patch. The stall no
-longer spans an accumulator read, so the phase no longer reaches mutant 17,
-which is proved to change no output (section 7). The phase takes test=stalls
+longer spans an accumulator read, so the phase no longer reaches the hold of
+mutant 17, which is removed (section 7). The phase takes test=stalls
 from 0.6 to 1.7 s.
 
 Mutant 91 differs from the design only in a cycle in which the step start and
@@ -643,21 +643,67 @@ the specification but checked only by a scratch bench of the review (design
 review, section 5), not by a committed run.
 
 With the new start no stall reaches a pass 3 accumulator read of a later step
-of a sweep, so the local-accumulator hold of the lanes is never set. The
-proof of run 39 (tests/formal/seq_stall/run.sh) shows that no pass 3 entry of
-such a step is in S4 to S10 while the spine stall is high, and that a copy of
-the hold's flags built from the spine is never set. The S10 entry of the first
-cycle after a stall was in S10 during it, so mutant 17 and the default draw's
-survivor, accum_read_pending of lane 3 held at 1 (number 101 on 1.0 and 100 on
-1.1), change no written word. That last step is an argument, and the lanes
-themselves are not in the proof. Sign-off still counts the survivor and lists
-the branch of the hold (m2l_lane.sv, line 471) as not reached. The figures of
-the sign-off function checks on the new start (working runs of commit 53c58f8
-with tb/step_start.patch) are given in the following table.
+of a sweep, so the lanes have no local-accumulator hold: the S10 add takes
+the bank's read port in the cycle after the pass 3 read. The proof
+(tests/formal/seq_stall/run.sh) shows that no pass 3 entry of such a step is
+in S4 to S10 while the spine stall is high, and that no stall ever meets the
+cycle after a pass 3 accumulator read (a flag built from the spine that is
+set by such a meeting and never cleared). Its counter-run on the step start
+of release 1.2.1 fails on both properties at step 2000 (run 49). The lanes
+themselves are not in the proof; the sign-off bench reaches the lane's S10
+add through the SRAM model, which drives X after an edge without a read, so
+a stall in that cycle would corrupt a compared word. The lane unit bench
+(tests/unit/lane) withholds a stall drawn for that cycle, the environment that
+the proof gives, and counts the withheld draws. The figures of the sign-off
+function checks on the mended RTL (run 49, commit 05d13a2) are given in the
+following table.
 
 ======  ====================  ==========================  ===========================
 Copy    Lines, branches       Mutants, default draw       Survivor
 ======  ====================  ==========================  ===========================
-1.0     840/841, 224/226      30/30, 19/20                101, the hold (proved)
-1.1     854/855, 232/234      30/30, 19/20                100, the hold (proved)
+1.0     830/831, 219/220      30/30, 20/20                none
 ======  ====================  ==========================  ===========================
+
+8 Core Reset across a Delivery
+==============================
+
+The m2l Interface Specification (sections 3 and 5) lets a core reset lose
+core events up to 20 ns before rst_n falls, and lets no event set its EVENT
+bit twice. Up to release 1.2.2 a core reset forced the status handshake's
+acknowledge low; when the register side had taken the answer 1 and waited
+for 0, it took the forced 0 as an answer and captured the snapshot that it
+had just delivered, so a bit that the host had cleared was set again. The
+snapshot now carries the phase of the answer that loaded it, and the register
+side captures only when the phase matches its request (m2l Multipole-to-Local
+Translation Engine, section 7).
+
+tb/m2l_event_reset_tb.sv, run by tests/event_reset/run.sh, drives the whole
+block. IRQ_ENABLE holds DESC_RSVD alone and the host writes EVENT = 0x3F back
+to back, so a clear completes at every second pclk edge. In each trial a
+descriptor with reserved bit 6 set (0x00000043) is accepted at clk edge t0,
+no operator buffer follows, and rst_n falls at t0 + d for 32 clk cycles, with
+d from 0.125 ns to 45 ns in steps of 0.25 ns and t0 at each of the five clk
+edges of a pclk period, and one trial more for each alignment with d = 80 ns:
+905 trials. From t0 to 120 clk cycles after the reset, ``irq`` must rise at
+most once and be high at at most two pclk edges, and it must rise once when
+d exceeds 20 ns. The script runs the bench on the level's RTL, which must pass,
+and on a copy whose register side captures at every answer, which must fail
+with a second report.
+
+==========================================  ====================================
+Run                                         Result
+==========================================  ====================================
+1.0 RTL of commit 05d13a2                   pass, 905 trials, 148 events lost,
+                                            all with d under 20 ns
+1.1 copy of commit 05d13a2                  pass, the same figures
+Copy without the phase check                fail, a second report from d = 1.375 ns
+RTL of commit 56fbcfe (release 1.2.2)       fail, 92 of 905 trials
+==========================================  ====================================
+
+The runs above are the working runs of run 49; make signoff runs the script on
+1.0, 1.1 and the grade, and CI on 1.0. The APB unit bench of the locked 1.1
+bench patch instantiates the register side without snapshot_phase, which
+Verilator then ties low, so that bench captures at every second answer only
+(180 of 359 in a working run of run 49);
+it still checks its 71 deliveries. The bench runs at clk 1.0 ns on every
+level, the grade's copy included.

@@ -16,25 +16,28 @@ keep-out in the northeast corner.
 
 ## Status
 
-**Main is signed off at all three levels** (release 1.2.2, commit 6142f9d, see Releases).
-`make signoff` in a clean clone of efd54fd, with only PATH and an empty HOME
-in its environment (run 47), rebuilt the mended 1.0 block with the same
-netlist, DEF and parasitics as runs 43 and 44, the 1.1 ECO on it and the
-1.1 GHz grade on that, and passed every step: SIGNOFF PASS m2l (28 passed),
-m2l_eco1 (29 passed) and m2l_1100 (29 passed), with the project's own
-scripts on each level (37 of 37 steps, 5 h 27 min). The ECO's incremental route stopped twice
-on DRT-1231 (a pin without an access point on a net that the ECO does not
-touch), as in runs 44 and 45, and the round's third attempt, in a session of
-its own with both nets' wires removed, routed clean. signoff/pending is
-empty. The figures of main below come from run 47 (commit efd54fd).
+**Main is not yet signed off.** Since commit 05d13a2 its RTL carries two
+mends that release 1.2.2 (commit 6142f9d, the last release signed off at all
+three levels) lacks: the register side of the status handshake captures a
+snapshot only when the snapshot's phase matches its request, so a core reset
+across a delivery no longer sets a cleared EVENT bit a second time, and the
+lanes' local-accumulator hold, which no stall reached, is removed. The new
+layout of all three levels is being built by one `make signoff` in a clean
+clone of 05d13a2 (run 50). Until it lands, the figures of main below are
+those of release 1.2.2 (run 47, commit efd54fd).
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 
 The picture is main's routed 1.0 block of run 43, whose layout runs 44 and
 47 rebuilt, with the same floorplan.
 
-Releases 1.0 to 1.2.1 (table below) were signed off, and each keeps a fault
-that main and release 1.2.2 mend: a host that sends the multipole vector of a step only after
+Releases 1.0 to 1.2.2 keep two faults that main mends: a core reset whose
+rst_n falls within a few ns of a status delivery can set an EVENT bit that the
+host has just cleared a second time (92 of the 905 trials of the core-reset
+bench on the RTL of release 1.2.2, run 49), and each lane carries a
+local-accumulator hold that nothing sets. Releases 1.0 to 1.2.1 (table below)
+were signed off, and each keeps a further fault that main and release 1.2.2
+mend: a host that sends the multipole vector of a step only after
 STEP_COUNT, or in 1.1 and 1.2 STEP_MATCH, shows the previous step complete
 hangs them for good. The sequencer started a step right behind the previous
 one without its vector, and the global stall then held the previous step short
@@ -369,14 +372,6 @@ Open:
   only its key step proved. The step-start checker runs beside sign-off and
   not inside its bench check, because sign-off's design check refuses a bench
   file that binds into the design (bench/inside).
-* With the mended step start no stall reaches the lanes' local-accumulator
-  hold, which is proved never set (run 39) but stays in the RTL, since this
-  change touches the step start alone. Sign-off's default draw keeps its
-  mutant (accum_read_pending of lane 3 held at 1) as a survivor, 19 of 20
-  control mutants caught, and lists the hold's branch as not reached. Mutant
-  17 of the second draw, caught in release 1.2.1, is in the same hold. That
-  the mutants change no written word rests on the proof of the hold's valid
-  flag and a written argument for the last step.
 * The locked 1.1 bench patch alone fails test=stalls on the mended RTL
   (a step whose beat 11 is withheld is expected 960 cycles after its
   predecessor). The mended expectation, 970 cycles, is in tb/step_start.patch,
@@ -386,11 +381,11 @@ Open:
   about 150 ns, it checks no step start to the cycle and runs one seed, and
   the start at the edge after the vector is complete (between E + 960 and
   E + 970) is checked only by a scratch bench of the review.
-* An EVENT bit cleared just after a delivery can be set again when rst_n
-  falls within about 2 ns of that delivery edge, because the core's side of
-  the status handshake forces its acknowledge low and pclk captures the
-  previous snapshot again (seen in a scratch simulation with DESC_RSVD). The
-  m2l Interface Specification does not state it.
+* The APB unit bench of the locked 1.1 bench patch instantiates the register
+  side without the snapshot's phase input, which Verilator ties low, so that
+  bench captures at every second answer of the handshake only (180 of 359);
+  it still checks its 71 deliveries. The core-reset bench
+  (tests/event_reset/run.sh) runs at clk 1.0 ns on every level.
 * The drop at SS, the drc window review and the classes of the grade's
   failing paths before the round in this list were run on the layouts of
   releases 1.1 and 1.2 and are not repeated on main's layout; the grade's
@@ -495,8 +490,8 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, test=order, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests, and the fault test of the ECO route loop (tests/eco_route/run.sh) |
-| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its timing and slew stages, then `signoff run --record`, scan flush, four-state, step checker, test=order, the sequencer proofs, target and floorplan checks, hand-off views and their fault test, beside the 1.1 ECO (`make eco1`); then `signoff` on m2l_eco1 and the same checks on it with its hand-off views in build/handoff-1.1, beside the grade's design copy, SRAM views and swap round (`make m2l_1100-eco`); then `signoff` on m2l_1100 and the same checks with the SLVT fault test and its hand-off views in build/handoff-1.2; then the comparison of the 1.1 and grade views with 1.0 |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, test=order, the core-reset bench, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests, and the fault test of the ECO route loop (tests/eco_route/run.sh) |
+| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its timing and slew stages, then `signoff run --record`, scan flush, four-state, step checker, test=order, the core-reset bench, the sequencer proofs, target and floorplan checks, hand-off views and their fault test, beside the 1.1 ECO (`make eco1`); then `signoff` on m2l_eco1 and the same checks on it with its hand-off views in build/handoff-1.1, beside the grade's design copy, SRAM views and swap round (`make m2l_1100-eco`); then `signoff` on m2l_1100 and the same checks with the SLVT fault test and its hand-off views in build/handoff-1.2; then the comparison of the 1.1 and grade views with 1.0 |
 | `make m2l_1100-eco` | the grade's round on the 1.1 database: sign-off timing of the start, the choice of swaps, the round, final report and GDS under build/flow/results/asap7/m2l/grade1100, and eco/slack.tcl before and after |
 | `make m2l_1100-round-fault` | on a build of `make signoff`: the choice, class and round scripts on 8 bad and good inputs |
 | `make m2l_1100-images` | pictures of the grade's layout and of its swapped cells by class |
@@ -507,7 +502,8 @@ as signed off.
 | `bash tests/formal/lane_read/run.sh` | the lane proof behind a mutant argued to change no output (SymbiYosys), with its failing counter-case |
 | `bash tests/step_order/run.sh . (or build/eco1/src, build/m2l_1100/src)` | test=order: the bench with tests/step_order/bench.patch, in which the host sends each vector only after the previous step is seen complete |
 | `bash tests/step_check/run.sh [build/eco1/src or build/m2l_1100/src]` | the twelve bench runs with a checker bound into the sequencer that no step starts under the spine stall, with the cycles checked in each run |
-| `bash tests/formal/seq_stall/run.sh` | the proofs that no step starts under the spine stall (mutant 91), that no source stall is raised while two steps are in flight, and that no stall meets a later step's pass 3 entry in S4 to S10, so the lanes' accumulator hold is never set (SymbiYosys, about 3 minutes, exit 2 when undecided), each with its failing counter-case |
+| `bash tests/formal/seq_stall/run.sh` | the proofs that no step starts under the spine stall (mutant 91), that no source stall is raised while two steps are in flight, that no stall meets a later step's pass 3 entry in S4 to S10, and that no stall meets the cycle after a pass 3 accumulator read, which the lanes use without a holding register (SymbiYosys, about 4 minutes, exit 2 when undecided), each with its failing counter-case |
+| `bash tests/event_reset/run.sh [build/eco1/src or build/m2l_1100/src]` | the core-reset bench (tb/m2l_event_reset_tb.sv): rst_n falls at 905 points across the delivery of an event while the host clears EVENT, no event may be reported twice and none lost that is over 20 ns older than the reset; then a copy without the snapshot's phase check, which must fail |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
 | `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |
 | `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps (run 27) |

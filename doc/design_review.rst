@@ -356,3 +356,43 @@ rule. The findings are listed in the following table.
      - low
      - The harness takes step_done and pipeline_empty from the spine and vector_written from the loader, and proves that no source stall is raised while two steps are in flight.
      - tests/formal/seq_stall/run.sh, second property and its counter-run (run 38)
+
+6 Status Capture
+================
+
+The register side of the status handshake captures a snapshot only when the
+snapshot's phase matches its request, so that a core reset across a delivery
+never delivers a snapshot twice (m2l Multipole-to-Local Translation Engine,
+section 7). A review of the change, made apart from it, worked the handshake
+cycle by cycle on 1.0 and 1.1 and ran a scratch bench of the synchronizers,
+m2l_status_sync and m2l_apb with random clk phase, pclk off by up to 0.3 %,
+six power-up orders, random or unknown start states and both resets alone,
+together and offset by up to 60 ns: 1,008 runs, about 30,000 pulses of each
+reset and 805,000 events. No snapshot was taken twice, no event was lost
+that the m2l Interface Specification keeps, and no handshake stopped in
+two-state logic. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - presetn low from power-up to 60 ns and rst_n high at power-up, then low from 56 to 88 ns. In presetn the request is loaded from an acknowledge not yet reset, so it is X, and after presetn it is loaded only on an answer, which X never gives. STATUS, STEP_COUNT, EVENT and irq read X until the next presetn. Also in release 1.2.2.
+     - medium
+     - Open. The request loaded from the acknowledge at every pclk edge, the same logic in two-state, makes STATUS and STEP_COUNT known; EVENT then needs a stated power-up order or a clear after the first core reset. Not made in this layout, whose RTL was fixed before the review.
+     - scratch four-state run of the review (fails as described, passes with the fix); not committed
+   * - T2
+     - The core-reset bench ran clk and pclk from coincident edges at 1.0 ns only, with rst_n alone.
+     - medium
+     - The bench runs at the level's clk period with pclk's first edge 0, 0.3, 0.55 and 0.8 ns after clk's. presetn across a delivery stays with the sign-off bench's reset runs.
+     - tests/event_reset/run.sh on 1.0, 1.1 and at 0.909 ns, pass (run 49)
+   * - T3
+     - The APB unit bench of the locked 1.1 bench patch leaves snapshot_phase unconnected, so it captures at every second answer.
+     - low
+     - None, the patch is locked. Listed in the Verification Record, section 8.
+     - 180 captures in 359 answers, 71 deliveries checked (run 49)

@@ -681,29 +681,37 @@ tb/m2l_event_reset_tb.sv, run by tests/event_reset/run.sh, drives the whole
 block. IRQ_ENABLE holds DESC_RSVD alone and the host writes EVENT = 0x3F back
 to back, so a clear completes at every second pclk edge. In each trial a
 descriptor with reserved bit 6 set (0x00000043) is accepted at clk edge t0,
-no operator buffer follows, and rst_n falls at t0 + d for 32 clk cycles, with
-d from 0.125 ns to 45 ns in steps of 0.25 ns and t0 at each of the five clk
-edges of a pclk period, and one trial more for each alignment with d = 80 ns:
-905 trials. From t0 to 120 clk cycles after the reset, ``irq`` must rise at
-most once and be high at at most two pclk edges, and it must rise once when
-d exceeds 20 ns. The script runs the bench on the level's RTL, which must pass,
-and on a copy whose register side captures at every answer, which must fail
-with a second report.
+no operator buffer follows, and rst_n falls at t0 + d for 32 clk cycles. d
+runs from an eighth of a clk period to 45 ns in quarter periods, t0 lies at
+each clk edge of a pclk period, and one trial more for each t0 has d = 80 ns.
+From t0 to 120 clk cycles after the reset, ``irq`` must rise at most once and
+be high at at most two pclk edges, and it must rise once when d exceeds 20
+ns. The script runs the bench at the level's clk period with pclk's first
+edge 0, 0.3, 0.55 and 0.8 ns after clk's, and then a copy whose register side
+captures at every answer, which must fail with a second report. The results
+are given in the following table (lost events by pclk offset).
 
 ==========================================  ====================================
 Run                                         Result
 ==========================================  ====================================
-1.0 RTL of commit 05d13a2                   pass, 905 trials, 148 events lost,
+1.0 RTL, clk 1.0 ns                         pass, 905 trials at each offset;
+                                            148, 156, 156 and 152 events lost,
                                             all with d under 20 ns
-1.1 copy of commit 05d13a2                  pass, the same figures
-Copy without the phase check                fail, a second report from d = 1.375 ns
-RTL of commit 56fbcfe (release 1.2.2)       fail, 92 of 905 trials
+1.1 copy, clk 1.0 ns                        pass, the same figures
+Grade copy, clk 0.909 ns                    pass, 1,194 trials at each offset;
+                                            252, 257, 255 and 255 lost, all with
+                                            d under 20 ns
+Copy without the phase check, 1.0 ns        fail, a second report from d = 1.375 ns
+RTL of commit 56fbcfe (release 1.2.2)       fail, 92, 84, 84 and 84 of 905 trials
 ==========================================  ====================================
 
-The runs above are the working runs of run 49; make signoff runs the script on
-1.0, 1.1 and the grade, and CI on 1.0. The APB unit bench of the locked 1.1
+The runs above are the working runs of run 49 (the grade row on a 1.1 copy
+with clk set to 0.909 ns); make signoff runs the script on 1.0, 1.1 and the
+grade, and CI on 1.0. Only rst_n moves across the delivery; presetn alone and
+both resets together across a delivery are checked by the sign-off bench's
+reset runs and by a scratch campaign of the review (design review, section
+6), not by this bench. The APB unit bench of the locked 1.1
 bench patch instantiates the register side without snapshot_phase, which
 Verilator then ties low, so that bench captures at every second answer only
 (180 of 359 in a working run of run 49);
-it still checks its 71 deliveries. The bench runs at clk 1.0 ns on every
-level, the grade's copy included.
+it still checks its 71 deliveries.

@@ -1,23 +1,6 @@
 // ============================================================================
-// m2l_event_reset_tb.sv  A core reset across the delivery of an event
+// m2l_event_reset_tb.sv  Core reset across a status delivery
 // ============================================================================
-//
-// m2l Interface Specification, sections 3 and 5: a core event sets its EVENT
-// bit through the status handshake, EVENT is write-1-to-clear, a core reset
-// keeps the registers and may lose core events up to 20 ns before rst_n
-// falls. A core event sets its bit once, whatever the timing of the reset.
-//
-// IRQ_ENABLE holds DESC_RSVD alone, and the host writes EVENT = 0x3F back to
-// back, so a clear completes at every second pclk edge. In each trial a
-// descriptor with reserved bit 6 set is accepted at clk edge t0, no operator
-// buffer follows, and rst_n falls at t0 + d for 32 clk cycles. The trials
-// step d by a quarter of a clk period from 0.125 ns to D_LAST, with t0 at
-// each of the five clk edges of a pclk period. In each trial, from t0 to the
-// end of the trial:
-//   * irq rises at most once and is high at at most two pclk edges, as one
-//     report is cleared by the second clear edge at the latest;
-//   * irq rises once when rst_n falls more than 20 ns after t0;
-// and a trial whose reset falls long after the delivery reports once.
 
 `timescale 1ns / 1ps
 
@@ -27,11 +10,9 @@ module m2l_event_reset_tb;
   localparam logic [11:0] ADDRESS_EVENT      = 12'h010;
   localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h014;
   localparam logic [31:0] DESC_RESERVED      = 32'h0000_0043;
-  localparam real         D_FIRST            = 0.125;
-  localparam real         D_STEP             = 0.25;
   localparam real         D_LAST             = 45.0;
   localparam real         LOSS_BOUND         = 20.0;
-  localparam real         CONTROL_D          = 80.125;
+  localparam real         CONTROL_D          = 80.0;
 
   // ==========================================================================
   // Clocks and ports
@@ -39,6 +20,8 @@ module m2l_event_reset_tb;
 
   logic         clk  = 1'b0;
   logic         pclk = 1'b0;
+  real          clk_period  = 1.0;
+  real          pclk_offset = 0.0;
   logic         rst_n   = 1'b0;
   logic         presetn = 1'b0;
   logic         op_tready;
@@ -60,8 +43,18 @@ module m2l_event_reset_tb;
   logic         irq;
   logic [16:0]  scan_out;
 
-  always #0.5 clk = !clk;
-  always #2.5 pclk = !pclk;
+  // clk period of the level, and pclk's first edge moved against clk's
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
+    void'($value$plusargs("pclk_offset_ns=%f", pclk_offset));
+    fork
+      forever #(clk_period / 2.0) clk = !clk;
+      begin
+        #(pclk_offset);
+        forever #2.5 pclk = !pclk;
+      end
+    join
+  end
 
   m2l #(
       .LANES(LANES)
@@ -174,7 +167,7 @@ module m2l_event_reset_tb;
     // t0 is the clk edge `alignment` clk periods after a pclk edge
     @(posedge pclk);
     repeat (alignment) @(posedge clk);
-    #0.25;
+    #(clk_period / 4.0);
     desc_data  = DESC_RESERVED;
     desc_valid = 1'b1;
     @(posedge clk);
@@ -190,11 +183,11 @@ module m2l_event_reset_tb;
         #(d);
         rst_n = 1'b0;
         repeat (32) @(posedge clk);
-        #0.25;
+        #(clk_period / 4.0);
         rst_n = 1'b1;
       end
       begin
-        #0.25;
+        #(clk_period / 4.0);
         desc_valid = 1'b0;
         desc_data  = '0;
       end
@@ -203,6 +196,8 @@ module m2l_event_reset_tb;
     counting = 1'b0;
     trials   = trials + 1;
 
+    // One report at most, gone by the second clear edge, and none lost that
+    // is older than the bound when rst_n falls
     if (irq_rises > 1 || irq_high > 2) begin
       fail($sformatf("alignment %0d, rst_n at t0 + %0.3f ns: irq rose %0d times and was high at %0d pclk edges",
                      alignment, d, irq_rises, irq_high));
@@ -216,7 +211,10 @@ module m2l_event_reset_tb;
   endtask
 
   initial begin
-    int steps;
+    int  steps;
+    int  alignments;
+    real d_first;
+    real d_step;
 
     repeat (8) @(posedge pclk);
     presetn = 1'b1;
@@ -229,17 +227,22 @@ module m2l_event_reset_tb;
       fail("irq high before the first trial");
     end
 
-    steps = $rtoi((D_LAST - D_FIRST) / D_STEP) + 1;
-    for (int alignment = 0; alignment < 5; alignment++) begin
+    // rst_n falls at each quarter of a clk period after t0, with t0 at each
+    // clk edge of a pclk period
+    d_first    = clk_period / 8.0;
+    d_step     = clk_period / 4.0;
+    steps      = $rtoi((D_LAST - d_first) / d_step) + 1;
+    alignments = $rtoi($ceil(5.0 / clk_period));
+    for (int alignment = 0; alignment < alignments; alignment++) begin
       for (int step = 0; step < steps; step++) begin
-        trial(alignment, D_FIRST + D_STEP * step);
+        trial(alignment, d_first + d_step * step);
       end
-      trial(alignment, CONTROL_D);
+      trial(alignment, CONTROL_D + d_first);
     end
 
-    $display("FIGURE trials %0d, events lost %0d (all with rst_n within %0.1f ns of t0)",
-             trials, lost, LOSS_BOUND);
-    if (errors == 0 && trials == 5 * (steps + 1)) begin
+    $display("FIGURE clk %0.3f ns, pclk offset %0.3f ns: trials %0d, events lost %0d (all with rst_n within %0.1f ns of t0)",
+             clk_period, pclk_offset, trials, lost, LOSS_BOUND);
+    if (errors == 0 && trials == alignments * (steps + 1)) begin
       $display("BENCH PASS: %0d trials", trials);
     end else begin
       $display("BENCH FAIL: %0d errors in %0d trials", errors, trials);

@@ -1,12 +1,8 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  A core reset across the delivery of an event (tb/m2l_event_reset_tb.sv)
+# run.sh  Core reset across a status delivery
 # ============================================================================
-# Usage: run.sh [design folder], by default the project root; build/eco1/src
-# and build/m2l_1100/src are the 1.1 and grade copies. The bench runs on the
-# folder's RTL and must pass, then on a copy whose register side takes every
-# answer of the status handshake, phase or not, and must fail with a second
-# report of the event.
+# Usage: run.sh [design folder], the project root by default
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -20,7 +16,18 @@ work=$root/build/event_reset/${relative//\//_}
 rm -rf "$work"
 mkdir -p "$work"
 
-run_bench() {
+period=$(python3 - "$source_dir/design.json" <<'PYTHON'
+import json
+import sys
+
+clocks = [clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]
+if len(clocks) != 1:
+    sys.exit("run.sh: design.json has no single clk entry")
+print(f"{clocks[0]['period_ns']:g}")
+PYTHON
+)
+
+build_bench() {
   local name=$1 rtl=$2 folder=$work/$1
   mkdir -p "$folder"
   verilator --binary --timing -j 4 --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -28,16 +35,22 @@ run_bench() {
       "$rtl/m2l_pkg.sv" $(ls "$rtl"/*.sv | grep -v m2l_pkg.sv) "$source_dir"/sim/models/*.sv \
       "$root/tests/unit/top/icg_model.sv" "$root/tb/m2l_event_reset_tb.sv" > "$folder/build.log" 2>&1 \
       || { tail -40 "$folder/build.log"; return 1; }
-  "$folder/Vm2l_event_reset_tb" > "$folder/run.log" 2>&1 || true
-  grep -E "BENCH|FIGURE|%Error|Assertion" "$folder/run.log" | head -12 | sed "s/^/$name: /"
 }
 
-# The design
-run_bench design "$source_dir/rtl"
-mended=0
-if grep -q "^BENCH PASS" "$work/design/run.log" && ! grep -qE "BENCH FAIL|%Error" "$work/design/run.log"; then
-  mended=1
-fi
+# A run passes on BENCH PASS with no failure line
+run_bench() {
+  local name=$1 offset=$2 log=$work/$1/run_$2.log
+  "$work/$name/Vm2l_event_reset_tb" +clk_period_ns="$period" +pclk_offset_ns="$offset" > "$log" 2>&1 || true
+  grep -E "BENCH|FIGURE|%Error|Assertion" "$log" | head -6 | sed "s/^/$name, pclk offset $offset ns: /"
+  grep -q "^BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|%Error" "$log"
+}
+
+# The design at four phases of pclk against clk
+build_bench design "$source_dir/rtl"
+mended=1
+for offset in 0 0.3 0.55 0.8; do
+  run_bench design "$offset" || mended=0
+done
 
 # The counter-run: the register side takes every answer
 mkdir -p "$work/weak_rtl"
@@ -53,9 +66,9 @@ if text.count(old) != 1:
     sys.exit("run.sh: the capture line is not found once in m2l_apb.sv")
 path.write_text(text.replace(old, "assign capture  = answered;"))
 PYTHON
-run_bench weak "$work/weak_rtl"
+build_bench weak "$work/weak_rtl"
 caught=0
-if grep -q "^BENCH FAIL" "$work/weak/run.log" && grep -q "irq rose [2-9]\|high at [3-9]" "$work/weak/run.log"; then
+if ! run_bench weak 0 && grep -q "irq rose [2-9]\|high at [3-9]" "$work/weak/run_0.log"; then
   caught=1
 fi
 

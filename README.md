@@ -385,7 +385,20 @@ Open:
   side without the snapshot's phase input, which Verilator ties low, so that
   bench captures at every second answer of the handshake only (180 of 359);
   it still checks its 71 deliveries. The core-reset bench
-  (tests/event_reset/run.sh) runs at clk 1.0 ns on every level.
+  (tests/event_reset/run.sh) moves rst_n alone across a delivery; presetn
+  across a delivery is checked only by the sign-off bench's reset runs and a
+  scratch campaign of the review (design review, section 6).
+* In four-state simulation the status handshake stays unknown when presetn
+  ends before a late core reset takes effect (presetn low from power-up to 60
+  ns, rst_n high at power-up and low from 56 to 88 ns): the request is loaded
+  with X in presetn and never again, so STATUS, STEP_COUNT, EVENT and irq
+  read X until the next presetn. Two-state logic recovers, but EVENT can keep
+  events of the core from before its reset. The review of the status-capture
+  mend found it in a scratch run (design review, section 6, T1); it is in
+  release 1.2.2 too, the committed four-state check asserts both resets
+  together and does not reach it, and the mend (the request loaded from the
+  acknowledge at every pclk edge, with a stated power-up order) is not made
+  in this layout.
 * The drop at SS, the drc window review and the classes of the grade's
   failing paths before the round in this list were run on the layouts of
   releases 1.1 and 1.2 and are not repeated on main's layout; the grade's

@@ -45,12 +45,15 @@ Run                                            Result
 lock,design,bench,coverage,mutants``           pass; lines 830 of 831, branches 219 of 220 (not
 (build/signoff/s11_function, -j 8)             rtl/m2l_seq.sv:150); mutants 30 of 30 and 20 of 20;
                                                974 cycles a step
-tests/event_reset/run.sh, 1.0                  EVENT RESET PASS: 905 trials, 148 events lost, all
-                                               with rst_n under 20 ns after the event; the copy
-                                               without the phase check fails from d = 1.375 ns
+tests/event_reset/run.sh, 1.0                  EVENT RESET PASS: 905 trials at each of four pclk
+                                               offsets, 148 to 156 events lost, all with rst_n
+                                               under 20 ns after the event; the copy without the
+                                               phase check fails from d = 1.375 ns
 tests/event_reset/run.sh on the 1.1 copy       EVENT RESET PASS, the same figures
-tests/event_reset/run.sh on the RTL of         BENCH FAIL: 92 errors in 905 trials (irq high at 3
-56fbcfe (release 1.2.2)                        or 4 pclk edges, or rising twice)
+the same on a 1.1 copy at clk 0.909 ns         EVENT RESET PASS: 1,194 trials at each offset,
+                                               252 to 257 lost, all under 20 ns
+tests/event_reset/run.sh on the RTL of         BENCH FAIL: 92, 84, 84 and 84 of 905 trials (irq
+56fbcfe (release 1.2.2)                        high at 3 or 4 pclk edges, or rising twice)
 tests/formal/seq_stall/run.sh                  STEP STALL PROOF PASS: induction 17 s; the
                                                counter-run on the step start of release 1.2.1
                                                fails at step 2000 on accum_read_unstalled and
@@ -78,6 +81,12 @@ The APB unit bench of the locked 1.1 bench patch instantiates the register
 side without ``snapshot_phase``. A copy of it with counters (scratch, not
 committed) showed the input at 0 and 180 captures in 359 answers, so that
 bench delivers at every second answer; it passes with 71 deliveries.
+
+A review of the mend (design review, section 6) found that the first bench
+ran clk and pclk from coincident edges only; the bench now takes the level's
+clk period and four pclk offsets, with the figures above (commit 50830c6).
+The same review found the four-state lock-up of finding T1, which is in
+release 1.2.2 as well and stays open.
 
 3 Not Run Here
 ==============

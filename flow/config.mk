@@ -50,6 +50,7 @@ export POST_SYNTH_TCL          = $(M2L_FLOW)/synth_cells.tcl
 # ----------------------------------------------------------------------------
 export M2L_UTILIZATION     = 54
 export M2L_ASPECT          = 1.4
+export M2L_CORE_SIZE       = 163.728 116.370
 export PRE_FLOORPLAN_TCL   = $(M2L_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(M2L_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(M2L_FLOW)/macros.tcl

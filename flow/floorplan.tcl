@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Outline from synthesized area, northeast keep-out
+# floorplan.tcl  Frozen outline, northeast keep-out
 # ============================================================================
 
 # Sourced before the stock floorplan step, which builds the rows and tracks
@@ -27,25 +27,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The die is 1.4:1, and the core inside a margin of four rows holds the cells
-# and macros at 54 %, keep-out included. Widths snap to the site and heights
-# to the row, and the margin keeps the core origin on both grids.
-set utilization [expr {$::env(M2L_UTILIZATION) / 100.0}]
-set aspect      $::env(M2L_ASPECT)
-set site_width  0.054
-set row_height  0.27
-set margin      1.08
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$aspect}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_width  [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+# The core was fixed at RTL freeze (1.4:1 at 54 % of the frozen synthesis) and
+# is kept for every later netlist, so that the pins, grid and bump plan stay.
+# The die adds a margin of four rows.
+set site_width 0.054
+set row_height 0.27
+set margin     1.08
+lassign $::env(M2L_CORE_SIZE) core_width core_height
+set die_width  [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -23,8 +23,11 @@ snapshot only when the snapshot's phase matches its request, so a core reset
 across a delivery no longer sets a cleared EVENT bit a second time, and the
 lanes' local-accumulator hold, which no stall reached, is removed. The new
 layout of all three levels is being built by one `make signoff` in a clean
-clone of 05d13a2 (run 50). Until it lands, the figures of main below are
-those of release 1.2.2 (run 47, commit efd54fd).
+clone of d0b2bac (run 51). Run 50, the same on 05d13a2, failed sign-off of
+m2l on the die goal alone, because the flow derived the outline from each
+synthesis and the smaller netlist shrank it to 19,414 um2; the flow now keeps
+the outline fixed at RTL freeze. Until run 51 lands, the figures of main
+below are those of release 1.2.2 (run 47, commit efd54fd).
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 

@@ -454,3 +454,30 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 49
+     - 2026-12-26
+     - working runs of commit 05d13a2: sign-off function checks (30/30, 20/20), core-reset bench, proofs, unit benches on the mended RTL; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 50
+     - 2026-12-26
+     - make signoff of 05d13a2: 1.0 routed, SIGNOFF FAIL m2l on die_area_um2 (19,414 um2 derived outline); stopped in the 1.1 ECO
+     - +17.8
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - \-
+   * - 51
+     - 2026-12-26
+     - make signoff of d0b2bac: 1.0 routed on the frozen outline, SIGNOFF FAIL m2l on clock slew at TT (63.5 ps, limit 60) and the port-register target (+30.3 ps)
+     - +41.7
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - \-

@@ -22,12 +22,18 @@ three levels) lacks: the register side of the status handshake captures a
 snapshot only when the snapshot's phase matches its request, so a core reset
 across a delivery no longer sets a cleared EVENT bit a second time, and the
 lanes' local-accumulator hold, which no stall reached, is removed. The new
-layout of all three levels is being built by one `make signoff` in a clean
-clone of d0b2bac (run 51). Run 50, the same on 05d13a2, failed sign-off of
-m2l on the die goal alone, because the flow derived the outline from each
-synthesis and the smaller netlist shrank it to 19,414 um2; the flow now keeps
-the outline fixed at RTL freeze. Until run 51 lands, the figures of main
-below are those of release 1.2.2 (run 47, commit efd54fd).
+layout is not yet signed off. Run 50 (make signoff of 05d13a2) failed
+sign-off of m2l on the die goal alone, because the flow derived the outline
+from each synthesis and the smaller netlist shrank it; the flow now keeps the
+outline fixed at RTL freeze (commit d0b2bac). Run 51 (make signoff of
+d0b2bac) routed 1.0 on the frozen outline with setup +41.7 ps and hold +4.2
+ps, but sign-off of m2l failed on clock slew at TT (63.5 ps on seven flops of
+lane 2's S4 and S5 control, limit 60 ps) and scripts/check_targets.tcl on the
+port registers of clk (+30.3 ps, window 30 ps); the cause and two trials are
+in runs/051-make-signoff-clock-slew.rst, and no fix is committed. The 1.1 and
+grade levels wait for a 1.0 block that passes. The figures of main below are
+those of release 1.2.2 (run 47, commit efd54fd), whose RTL lacks the two
+mends.
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 

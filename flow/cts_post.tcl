@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_post.tcl  Macros on the register tree, timing repair
+# cts_post.tcl  Macros on the register tree, far sinks, timing repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -103,6 +103,65 @@ foreach name [lsort [array names macro_pins]] {
 # net of 4,300 loads is still unbuffered, and repair_design builds its tree.
 set ::clock_tree_built 1
 read_sdc $::env(M2L_FLOW_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Far sinks of a slow leaf on a buffer of their own
+# ----------------------------------------------------------------------------
+# The tree builder places the leaf buffers of a gated branch near the branch
+# root, so flops placed far from the rest of their stage hang on a long leaf
+# wire (63.5 ps of clock slew at TT in flow run 51, limit 60 ps). In a leaf
+# whose slowest register clock pin is over the bound at the slow corner, the
+# registers beyond the reach of its buffer move to a new buffer at their
+# centroid, fed from the leaf buffer's own input net.
+set slew_bound 50.0
+set leaf_reach [ord::microns_to_dbu 15.0]
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [centre [$driver getBBox]] driver_x driver_y
+  set slowest 0.0
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set slowest [expr {max($slowest, $slew)}]
+    lassign [centre [$inst getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$slowest <= $slew_bound || [llength $far] == 0} continue
+  set parent [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_far_$split_index]
+  set far_net [odb::dbNet_create $block clknet_far_$split_index]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm connect $far_net
+  }
+  set count [llength $far]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS leaf %s at %.1f ps: %d sinks beyond %.0f um moved to clkbuf_far_%d" [$net getName] \
+          $slowest $count [ord::dbu_to_microns $leaf_reach] $split_index]
+  incr split_index
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,57 @@
+===================================================
+Run 52: Far Sinks of Slow Clock Leaves, from Run 51
+===================================================
+
+Working runs from the placement of run 51 (commit d0b2bac), on 2026-12-26
+from 12:21 UTC, with flow/cts_post.tcl changed as below. Each trial ran the
+CTS step alone (``do-4_1_cts``) in a folder of its own and was judged with
+placement parasitics at the slow corner, the clock wires at M5's values as
+in the flow (the worst register clock pin slew, and the estimate of
+scripts/check_targets.tcl).
+
+1 The Change
+============
+
+After the macro clock buffers and before the gated branches are balanced,
+each leaf of the tree (a clock net driven by a buffer) whose slowest register
+clock pin is over 50 ps at the slow corner keeps its near registers, and its
+registers more than 15 um from its buffer move to a new buffer at their
+centroid, fed from the leaf buffer's own input net. Macro clock pins are left
+where they are. Over all leaves of run 51, 43 had registers beyond 20 um and
+71 beyond 15 um, so a rule by distance alone would have rebuilt much of the
+tree; the slew bound picks the leaves that need it.
+
+2 Results at CTS
+================
+
+The results at CTS are given in the following table.
+
+==========================  ===============  ===============  ===============
+Figure                      Run 51           Trial c          Trial d
+==========================  ===============  ===============  ===============
+Leaves split                none             9 (5 on macro    4 (lane 2's
+                                             clock nets)      clock_s4, s5)
+Worst register clock slew   67.5 ps          under 55 ps      47.8 ps
+Pins over 55 ps             16               0                0
+Setup WNS after CTS         -2.8 ps          -3.3 ps          -2.8 ps
+Hold WNS after CTS, fast    +17.0 ps         -3.2 ps          +17.0 ps
+Port registers of clk       +49.4 ps         not run          +49.2 ps
+(estimate)
+==========================  ===============  ===============  ===============
+
+Trial c split the macro clock nets too, which the change now leaves alone
+(trial d). In run 51 the estimate at CTS read 67.5 ps where sign-off read
+63.5 ps at TT after routing, so trial d's 47.8 ps points to about 45 ps.
+
+The port registers of clk are not helped. The 12 opbuf registers that miss
+the window sit on leaf 4 at the west edge, one of 20 buffers that the level-2
+buffer clkbuf_2_1_0_clk_regs drives from (84, 81) um across 63 x 58 um; leaf
+4 and the operator SRAMs' clock buffers are its farthest loads.
+
+3 Routed Check
+==============
+
+Trial d is carried through global and detailed routing, the timing and slew
+stages and the final report in its own folder (``chain.sh``: do-4_cts,
+do-5_1_grt, do-5_2_route, do-5_3_fillcell, flow/eco.tcl, flow/eco_slew.tcl,
+do-finish), from 12:37 UTC.

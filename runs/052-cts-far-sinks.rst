@@ -48,6 +48,26 @@ the window sit on leaf 4 at the west edge, one of 20 buffers that the level-2
 buffer clkbuf_2_1_0_clk_regs drives from (84, 81) um across 63 x 58 um; leaf
 4 and the operator SRAMs' clock buffers are its farthest loads.
 
+Two edits of trial d's CTS database, each judged with scripts/check_targets.tcl
+on placement parasitics (not a flow step), are given in the following table.
+
+===========================================  ==============  ==============  ===============
+Edit                                         clk skew        Latest          Port registers
+===========================================  ==============  ==============  ===============
+None (trial d)                               100.5 ps        353.3 ps        +49.2 ps, 22 out
+clkbuf_2_1_0_clk_regs moved from (83.6,      72.0 ps         327.2 ps        -17.8 ps, 0 out
+81.3) to the median of its 20 loads
+(61.8, 92.3) um
+Every internal tree buffer (117) moved to    139.6 ps        459.7 ps        -72.7 ps, 99 out
+the median of its loads
+leaf 4 fed from the root net                 114.8 ps        371.2 ps        +65.9 ps, 27 out
+===========================================  ==============  ==============  ===============
+
+So the port-register miss comes from one level-2 buffer left at its H-tree
+point while its loads, the west leaves and the operator SRAMs' clock buffers
+added after the tree was built, lie 20 to 60 um west of it. A rule that moves
+only such buffers is not written yet.
+
 3 Routed Check
 ==============
 

@@ -58,6 +58,7 @@ foreach iterm $::m2l_macro_clock_pins {
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set channel_offset [ord::microns_to_dbu 3.0]
 set index 0
+set macro_parents {}
 foreach name [lsort [array names macro_pins]] {
   set pins $macro_pins($name)
   set macro [[lindex $pins 0] getInst]
@@ -91,7 +92,34 @@ foreach name [lsort [array names macro_pins]] {
   $buffer setPlacementStatus PLACED
   puts [format "CTS %s: %d clock pins on clkbuf_macro_%d, fed from %s beside leaf %s" $name \
           [llength $pins] $index [$parent getName] [$nearest getName]]
+  lappend macro_parents $parent
   incr index
+}
+
+# The macro buffers join level nets far from those nets' buffers, which the
+# tree builder left at their H-tree points, so the west leaves and the port
+# registers on them came late (+30.3 ps against a 30 ps window in flow run
+# 51). Each such buffer moves to the median of its loads.
+foreach net [lsort -unique $macro_parents] {
+  set xs {}
+  set ys {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  $driver setLocation $x $y
+  puts [format "CTS %s moved to the median of its %d loads (%.1f, %.1f) um" [$driver getName] \
+          [llength $xs] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # ----------------------------------------------------------------------------

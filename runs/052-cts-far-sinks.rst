@@ -65,13 +65,36 @@ leaf 4 fed from the root net                 114.8 ps        371.2 ps        +65
 
 So the port-register miss comes from one level-2 buffer left at its H-tree
 point while its loads, the west leaves and the operator SRAMs' clock buffers
-added after the tree was built, lie 20 to 60 um west of it. A rule that moves
-only such buffers is not written yet.
+added after the tree was built, lie 20 to 60 um west of it. Moving the three
+level buffers that feed macro clock buffers (clkbuf_2_1_0, 2_3_0 and 2_0_0)
+to the median of their loads gave skew 76.6 ps and port registers -23.1 ps,
+0 outside, in the same estimate.
+
+cts_post.tcl now does that right after the macro clock buffers are added
+(trial e, commit after db6826c), before the far sinks of slow leaves are
+moved. The results at CTS of trial e, against run 51 and trial d, are given
+in the following table.
+
+==========================  ===============  ===============  ===============
+Figure                      Run 51           Trial d          Trial e
+==========================  ===============  ===============  ===============
+Worst register clock slew   67.5 ps          47.8 ps          47.8 ps
+Setup WNS after CTS         -2.8 ps          -2.8 ps          +7.6 ps
+Hold WNS after CTS, fast    +17.0 ps         +17.0 ps         +13.7 ps
+Balance step, clk registers 208.0 to 260.1   208.0 to 260.1   211.2 to 256.3
+                            ps               ps               ps
+clk skew (estimate)         100.5 ps         100.5 ps         77.1 ps
+Port registers of clk       +49.4 ps, 22     +49.2 ps, 22     -23.1 ps, 0
+(estimate)                  out              out              out
+==========================  ===============  ===============  ===============
+
 
 3 Routed Check
 ==============
 
-Trial d is carried through global and detailed routing, the timing and slew
-stages and the final report in its own folder (``chain.sh``: do-4_cts,
-do-5_1_grt, do-5_2_route, do-5_3_fillcell, flow/eco.tcl, flow/eco_slew.tcl,
-do-finish), from 12:37 UTC.
+Trial d was carried into detailed routing and stopped there at 12:51, when
+trial e had its results at CTS. Trial e is carried through global and
+detailed routing, the timing and slew stages and the final report in its own
+folder (``chain.sh``: do-4_cts, do-5_1_grt, do-5_2_route, do-5_3_fillcell,
+flow/eco.tcl, flow/eco_slew.tcl, do-finish), from 12:51 UTC, to be judged by
+sign-off's clocks check and scripts/check_targets.tcl.

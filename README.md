@@ -30,11 +30,13 @@ d0b2bac) routed 1.0 on the frozen outline with setup +41.7 ps and hold +4.2
 ps, but sign-off of m2l failed on clock slew at TT (63.5 ps on seven flops of
 lane 2's S4 and S5 control, limit 60 ps) and scripts/check_targets.tcl on the
 port registers of clk (+30.3 ps, window 30 ps); the cause and two trials are
-in runs/051-make-signoff-clock-slew.rst. Commit 80de093 moves the far
-registers of a slow clock leaf onto a buffer of their own after CTS, which
-took the worst clock slew estimate from run 51's placement from 67.5 to 47.8
-ps at CTS (run 52); it is not yet judged after routing, and the port
-registers of clk have no fix yet. The 1.1 and
+in runs/051-make-signoff-clock-slew.rst. After CTS the flow now moves the
+level buffers that feed the macro clock buffers to the median of their loads
+and the far registers of a slow clock leaf onto a buffer of their own. From
+run 51's placement this took the worst clock slew estimate from 67.5 to 47.8
+ps and the port registers of clk from 22 outside their window to none (run
+52, judged at CTS with placement parasitics); it is not yet judged after
+routing. The 1.1 and
 grade levels wait for a 1.0 block that passes. The figures of main below are
 those of release 1.2.2 (run 47, commit efd54fd), whose RTL lacks the two
 mends.

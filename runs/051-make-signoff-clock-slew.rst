@@ -43,9 +43,14 @@ Port registers of clk        +30.3 ps (window 30 ps)    +23.2 ps
 ===========================  =========================  ==================
 
 The scan flush, four-state check on the final netlist, step checker,
-test=order, the core-reset bench, the sequencer proofs and the floorplan
-check passed. The run went on into the 1.1 ECO, whose results are on a
-layout that will change.
+test=order, the core-reset bench, the sequencer proofs, the floorplan check
+and the hand-off views with their fault test passed. The run went on into the
+1.1 ECO on this layout. Its edit added 483 cells and removed 90 (1.1 goal at
+most 560 added), and its first route attempt stopped in pass 2 (2,006 then
+647 violations) on DRT-1231 at gen_lane[1].u_lane/s4_entry[17]$_DFF_P_/SI, a
+pin that the ECO does not touch, as in runs 44 to 47 at other pins. The run
+was stopped at 12:51 in the second attempt, since the layout is to change
+(run 52), and the eco1 and grade levels were not reached.
 
 2 Cause of the Clock Slew
 =========================

@@ -43,8 +43,8 @@ mends.
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 
-The picture is main's routed 1.0 block of run 43, whose layout runs 44 and
-47 rebuilt, with the same floorplan.
+The picture is the routed 1.0 block of release 1.2.2 (run 43, rebuilt by
+runs 44 and 47). Main keeps its floorplan, outline and pins.
 
 Releases 1.0 to 1.2.2 keep two faults that main mends: a core reset whose
 rst_n falls within a few ns of a status delivery can set an EVENT bit that the
@@ -326,6 +326,11 @@ level and step, from one clean `make signoff` (run 47) with `--release`
 
 Open:
 
+* The layout and sign-off of main's RTL at all three levels (runs 50 to 52
+  above). The frozen exceptions of signoff/m2l_eco1.toml name the cells that
+  the ECO swept on the layout of runs 41 to 47 and must be written again by
+  eco/frozen.py from the ECO record of the new layout before m2l_eco1 can
+  pass; on run 51's layout the edit removed 90 cells, not 79.
 * The ECO's incremental route on the mended layout stops twice on DRT-1231,
   at the same two pins in every run, on nets that it does not touch, and
   only the third attempt routes; at about 20 minutes a router pass at 8

@@ -324,6 +324,19 @@ signed off, first in a working build (runs 45 and 46) and then, with every
 level and step, from one clean `make signoff` (run 47) with `--release`
 (run 48).
 
+Closed for the status-capture mend (runs 49 to 52), in RTL and checks only:
+the snapshot's phase in the status handshake with the core-reset bench
+(tests/event_reset/run.sh on 1.0, 1.1 and the grade in make signoff, on 1.0
+in CI; it fails on the RTL of release 1.2.2 and on its own copy without the
+phase check); the removal of the lanes' accumulator hold with the proof that
+no stall meets the cycle after a pass 3 accumulator read, whose counter-run
+fails on the step start of release 1.2.1; sign-off's function checks on the
+mended RTL with 30 of 30 and 20 of 20 mutants caught and no survivor (run
+49); a review of the mend (design review, section 6); the outline of the
+block kept fixed at RTL freeze by the flow (run 50); and the m2l Interface
+Specification, section 2.4, stating that the emitter reads one coefficient
+at each edge.
+
 Open:
 
 * The layout and sign-off of main's RTL at all three levels (runs 50 to 52

@@ -95,10 +95,10 @@ repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-### Main, mended RTL (flow run 47, release 1.2.2)
+### Release 1.2.2 (flow run 47)
 
-The table gives the 1.0 level of main from run 47, make signoff in a clean
-clone of efd54fd. Its netlist, DEF and parasitics are those of runs 43 and
+The table gives the 1.0 level of release 1.2.2 from run 47, make signoff in
+a clean clone of efd54fd. Its netlist, DEF and parasitics are those of runs 43 and
 44 (the databases differ only in the numbering of two pin-access patterns),
 so the figures of the three runs are equal.
 
@@ -119,7 +119,7 @@ so the figures of the three runs are equal.
 | Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 47 |
 | Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 47 |
 
-#### 1.1 level of main (run 47)
+#### 1.1 level of release 1.2.2 (run 47)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -137,7 +137,7 @@ so the figures of the three runs are equal.
 | Hand-off views | 1.0 pins and outline | 521 pins and the outline agree; the views fault test caught 5 of 5 | scripts/compare_views.sh, run 47 |
 | Router, incremental | ends at 0 violations | DRT-1231 stopped attempts 1 and 2 (pass 1 and pass 3); attempt 3 with both nets' wires removed: 1,951, 599, 533, 8, 4, 4, 0 | eco/route.sh, run 47 |
 
-#### Grade m2l_1100 of main (run 47)
+#### Grade m2l_1100 of release 1.2.2 (run 47)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -93,8 +93,31 @@ Port registers of clk       +49.4 ps, 22     +49.2 ps, 22     -23.1 ps, 0
 ==============
 
 Trial d was carried into detailed routing and stopped there at 12:51, when
-trial e had its results at CTS. Trial e is carried through global and
+trial e had its results at CTS. Trial e was carried through global and
 detailed routing, the timing and slew stages and the final report in its own
 folder (``chain.sh``: do-4_cts, do-5_1_grt, do-5_2_route, do-5_3_fillcell,
-flow/eco.tcl, flow/eco_slew.tcl, do-finish), from 12:51 UTC, to be judged by
-sign-off's clocks check and scripts/check_targets.tcl.
+flow/eco.tcl, flow/eco_slew.tcl, do-finish), from 12:51 to 14:21 UTC, with
+the flow files of commit cd430e0. Global routing gave setup +36.8 ps and hold
++13.0 ps at the fast corner; detailed routing ended at 0 violations, and the
+slew stage found no pin over the limit.
+
+On the final database, ``signoff run signoff/m2l.toml --only clocks,slack -D
+results=...`` and scripts/check_targets.tcl gave the results in the
+following table, beside run 51.
+
+===========================  ===========================  ==================
+Figure                       Trial e                      Run 51
+===========================  ===========================  ==================
+Sign-off clocks              PASS, 16 of 16               FAIL, 14 of 16
+Clock slew at TT, worst      44.0 ps (limit 60)           63.5 ps
+Sign-off slack               PASS, 36 of 36               PASS
+Setup, func SS               +52.2 ps                     +41.7 ps
+Hold, FF                     +6.9 ps                      +4.2 ps
+clk skew (check_targets)     63.2 ps                      67.3 ps
+Port registers of clk        +24.2 ps, 0 outside          +30.3 ps, 15
+                                                          outside
+TARGETS                      PASS                         FAIL
+===========================  ===========================  ==================
+
+This is a working run from a copied placement, not a make signoff, and the
+other sign-off checks on it are in the next section.

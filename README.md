@@ -33,10 +33,10 @@ port registers of clk (+30.3 ps, window 30 ps); the cause and two trials are
 in runs/051-make-signoff-clock-slew.rst. After CTS the flow now moves the
 level buffers that feed the macro clock buffers to the median of their loads
 and the far registers of a slow clock leaf onto a buffer of their own. From
-run 51's placement this took the worst clock slew estimate from 67.5 to 47.8
-ps and the port registers of clk from 22 outside their window to none (run
-52, judged at CTS with placement parasitics); it is not yet judged after
-routing. The 1.1 and
+run 51's placement, carried through routing in a working run (run 52), the
+block then passed sign-off's clocks (44.0 ps of clock slew at TT) and slack
+(setup +52.2 ps, hold +6.9 ps) and scripts/check_targets.tcl (port registers
+of clk +24.2 ps); it is not yet built by make signoff. The 1.1 and
 grade levels wait for a 1.0 block that passes. The figures of main below are
 those of release 1.2.2 (run 47, commit efd54fd), whose RTL lacks the two
 mends.

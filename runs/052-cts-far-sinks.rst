@@ -121,3 +121,34 @@ TARGETS                      PASS                         FAIL
 
 This is a working run from a copied placement, not a make signoff, and the
 other sign-off checks on it are in the next section.
+
+4 Whole Sign-off of the Trial Layout
+====================================
+
+``signoff run signoff/m2l.toml -D results=... -j 12`` on trial e's final
+database (without ``--record``) passed 26 checks. It failed record, which
+compares the figures with those recorded from run 47's layout (cell area
+6,171.6 against 6,324.9 um2, setup +52.2 against +28.0 ps, 21,966 against
+23,281 timed endpoints, wire 248,740 against 254,100 um); make signoff
+records the figures of its own layout. drc and lvs stopped on the missing
+GDS, which chain.sh did not write (do-finish without do-gds). After
+``do-gds``, ``--only drc,lvs`` passed both (3 of 3 and 7 of 7). The scan
+flush (17 chains, 3,989 scan flops), the four-state check on the final
+netlist (401 samples) and the floorplan check passed on the same files. The
+figures are given in the following table.
+
+==========================  ===========================
+Figure                      Trial e
+==========================  ===========================
+Placed cells                46,685
+Setup, func SS              +52.2 ps (shift +592.9 ps)
+Hold, FF and SS             +6.9 ps, +22.4 ps
+Clock slew at TT            44.0 ps
+Static IR drop (TT)         VDD 2.54 %, VSS 2.76 %
+Power, sustained workload   110.76 mW
+==========================  ===========================
+
+So the 1.0 block with the mended RTL and the two CTS changes meets every
+sign-off check from run 51's placement. It is a working layout: make signoff
+from a clean checkout has not built it, and the 1.1 ECO and the grade on it
+are not run.

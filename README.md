@@ -34,9 +34,12 @@ in runs/051-make-signoff-clock-slew.rst. After CTS the flow now moves the
 level buffers that feed the macro clock buffers to the median of their loads
 and the far registers of a slow clock leaf onto a buffer of their own. From
 run 51's placement, carried through routing in a working run (run 52), the
-block then passed sign-off's clocks (44.0 ps of clock slew at TT) and slack
-(setup +52.2 ps, hold +6.9 ps) and scripts/check_targets.tcl (port registers
-of clk +24.2 ps); it is not yet built by make signoff. The 1.1 and
+1.0 block then passed every sign-off check but record, which compares with
+the figures recorded from release 1.2.2's layout: clocks with 44.0 ps of
+clock slew at TT, slack with setup +52.2 ps and hold +6.9 ps, drop 2.76 %,
+drc and lvs; scripts/check_targets.tcl passed too (port registers of clk
++24.2 ps). It is not yet built by make signoff, and its 1.1 ECO and grade are
+not run. The 1.1 and
 grade levels wait for a 1.0 block that passes. The figures of main below are
 those of release 1.2.2 (run 47, commit efd54fd), whose RTL lacks the two
 mends.

@@ -481,3 +481,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 52
+     - 2026-12-26
+     - working runs from run 51's placement with the two CTS changes of cts_post.tcl (commits 80de093, cd430e0): trial e routed to a final database; sign-off of m2l passes all but record (clock slew 44.0 ps at TT); check_targets passes
+     - +52.2
+     - 0.0
+     - +6.9
+     - 0
+     - 0
+     - \-

@@ -152,3 +152,14 @@ So the 1.0 block with the mended RTL and the two CTS changes meets every
 sign-off check from run 51's placement. It is a working layout: make signoff
 from a clean checkout has not built it, and the 1.1 ECO and the grade on it
 are not run.
+
+5 The 1.1 ECO's Edit
+====================
+
+``make eco1-route FLOW_WORK=...`` on trial e's final database ran the 1.1
+copy, its synthesis, the endpoint comparison and the round's edit from 14:49
+UTC: 483 cells added, 90 removed, 0 resized or moved. The 90 removed cells
+are the same as in the edit on run 51's layout, which shares the placement.
+The route was stopped at 14:59, in its first pass, for lack of time.
+eco/frozen.py wrote the 90 removed and 35 added names into
+signoff/m2l_eco1.toml.

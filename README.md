@@ -343,10 +343,12 @@ at each edge.
 Open:
 
 * The layout and sign-off of main's RTL at all three levels (runs 50 to 52
-  above). The frozen exceptions of signoff/m2l_eco1.toml name the cells that
-  the ECO swept on the layout of runs 41 to 47 and must be written again by
-  eco/frozen.py from the ECO record of the new layout before m2l_eco1 can
-  pass; on run 51's layout the edit removed 90 cells, not 79.
+  above). The frozen exceptions of signoff/m2l_eco1.toml were written by
+  eco/frozen.py from the ECO edit on run 52's working layout (90 cells
+  removed, 35 flops added, the same 90 as the edit on run 51's layout, which
+  shares its placement); the ECO was stopped after its edit there, so its
+  route, the 1.1 sign-off and the grade have not run on the new netlist. A
+  make signoff whose ECO record differs needs the list written again.
 * The ECO's incremental route on the mended layout stops twice on DRT-1231,
   at the same two pins in every run, on nets that it does not touch, and
   only the third attempt routes; at about 20 minutes a router pass at 8

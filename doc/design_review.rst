@@ -340,7 +340,7 @@ rule. The findings are listed in the following table.
      - The local-accumulator hold of each lane acts only when a frozen edge follows a pass 3 accumulator read of a later step of a sweep. No stall can now come there, so the hold is never set, the phase of test=stalls that caught mutant 17 no longer reaches its case, and that mutant survives.
      - medium
      - The hold is removed from the lanes, which use the bank's read port in the cycle after a pass 3 read. That no later step's pass 3 entry is in S4 to S10 under the stall, and that no stall meets the cycle after a pass 3 accumulator read, is proved.
-     - tests/formal/seq_stall/run.sh, third and fourth properties and the counter-run on the step start of release 1.2.1, which fails on both (run 49); sign-off mutants of 1.0, 30 of 30 and 20 of 20 caught (run 49)
+     - tests/formal/seq_stall/run.sh, third and fourth properties and the counter-run on the step start of release 1.2.1, which fails on both (run 49); sign-off mutants of 1.0, 30 of 30 and 20 of 20 caught (runs 49 and 53)
    * - S2
      - The locked 1.1 bench expects a step whose beat 11 is withheld to start 960 cycles after its predecessor, so test=stalls of 1.1 and the grade fails on the changed start.
      - medium
@@ -382,15 +382,15 @@ two-state logic. The findings are listed in the following table.
      - Fix
      - Test or run
    * - T1
-     - presetn low from power-up to 60 ns and rst_n high at power-up, then low from 56 to 88 ns. In presetn the request is loaded from an acknowledge not yet reset, so it is X, and after presetn it is loaded only on an answer, which X never gives. STATUS, STEP_COUNT, EVENT and irq read X until the next presetn. Also in release 1.2.2.
+     - presetn low from power-up to 60 ns and rst_n high at power-up, then low from 56 to 88 ns. In presetn the request is loaded from an acknowledge not yet reset, so it is X, and after presetn it is loaded only on an answer, which X never gives. STATUS, STEP_COUNT, EVENT and irq read X until the next presetn. Also in releases 1.2.2 and 1.2.3.
      - medium
-     - Open. The request loaded from the acknowledge at every pclk edge, the same logic in two-state, makes STATUS and STEP_COUNT known; EVENT then needs a stated power-up order or a clear after the first core reset. Not made in this layout, whose RTL was fixed before the review.
+     - Open. The request loaded from the acknowledge at every pclk edge, the same logic in two-state, makes STATUS and STEP_COUNT known; EVENT then needs a stated power-up order or a clear after the first core reset. Not made in release 1.2.3, whose RTL was fixed before the review.
      - scratch four-state run of the review (fails as described, passes with the fix); not committed
    * - T2
      - The core-reset bench ran clk and pclk from coincident edges at 1.0 ns only, with rst_n alone.
      - medium
      - The bench runs at the level's clk period with pclk's first edge 0, 0.3, 0.55 and 0.8 ns after clk's. presetn across a delivery stays with the sign-off bench's reset runs.
-     - tests/event_reset/run.sh on 1.0, 1.1 and at 0.909 ns, pass (run 49)
+     - tests/event_reset/run.sh on 1.0, 1.1 and at 0.909 ns, pass (run 49; on all three levels in make signoff, run 53)
    * - T3
      - The APB unit bench of the locked 1.1 bench patch leaves snapshot_phase unconnected, so it captures at every second answer.
      - low

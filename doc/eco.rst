@@ -156,19 +156,21 @@ the ECO record. A fourth stop, a stop that names no new pin, or any other
 error fails the round, and so does a route that ends with any violation in
 the router's report. M8 and M9 carry only the power grid and are not routed.
 
-On the mended layout the first two attempts stop on DRT-1231 at the same two
-pins in every run (runs 44, 45 and 47): D of u_opbuf/word_register[12] in the
-first pass and A of lane 3's u_cmac/_6236_ in the third, both on nets that
-the edit does not touch. A probe of the edited database (Run 47, section 5)
-found that both pins keep their access points through pin access, and that
-each is crossed a few nanometres west of its access points by the edge of a
-router worker in the pass that stopped (workers of 7 global-route cells at
-offsets 0, -2 and -5 in the first three passes). The router raises DRT-1231
-when a worker holds a pin of one of its nets but none of the pin's access
-points lies in the worker's box. Thousands of other pins are cut by such
-edges without a stop, so what else a stop needs is not known, and no check
-before routing names the pins. The stops cost about 70 minutes of the
-round's 2 h 15 min of routing.
+On the layout of release 1.2.2 the first two attempts stopped on DRT-1231
+at the same two pins in every run (runs 44, 45 and 47): D of
+u_opbuf/word_register[12] in the first pass and A of lane 3's u_cmac/_6236_
+in the third, both on nets that the edit does not touch. A probe of the
+edited database (Run 47, section 5) found that both pins keep their access
+points through pin access, and that each is crossed a few nanometres west of
+its access points by the edge of a router worker in the pass that stopped
+(workers of 7 global-route cells at offsets 0, -2 and -5 in the first three
+passes). The router raises DRT-1231 when a worker holds a pin of one of its
+nets but none of the pin's access points lies in the worker's box. Thousands
+of other pins are cut by such edges without a stop, so what else a stop
+needs is not known, and no check before routing names the pins. On the
+layout of release 1.2.3 the first attempt stops once, at SE of lane 3's
+u_cmac/s6_imag[16] in the third pass, and the second routes clean in five
+passes (Run 53); make eco1 takes about 2 h 10 min.
 
 8 Sign-off
 ==========

@@ -317,6 +317,28 @@ below the start's hold; the rule of the choice (+12 ps on any path through a
 swapped cell) held, and set back two swaps (u_opbuf/_1492_ and input681). The
 figure of +9.8 ps itself is not reached, because the start is lower.
 
+On the layout of release 1.2.3, with the status-capture mend and the clock
+tree moved after CTS, the same scripts chose 118 swaps on its 1.1 database
+(90 from LVT, 28 from RVT, one cell excluded for hold at FF). The results
+are listed in the following table (Run 53, make signoff).
+
+=========================================  ==========================================
+Aim                                        Result on the layout of release 1.2.3
+=========================================  ==========================================
+Setup at SS in func of at least +15 ps     +12.4 ps (118 swaps), not met: the worst
+                                           endpoint is the operator buffer's data
+                                           gate enable, from op_tvalid
+Hold at FF no lower than +9.8 ps           +6.7 ps, not met as written: the 1.1
+                                           block itself is at +6.7 ps at FF, at lane
+                                           2's accumulator bank write data, on a
+                                           path through no swapped cell
+No broadcast or address path under +25 ps  not classed on this layout
+Nets rerouted                              0
+=========================================  ==========================================
+
+Sign-off's bars, no negative slack at SS and FF, are met. Why the choice
+stops 2.6 ps short of the setup aim on this layout was not analysed.
+
 The round writes into a flow variant of its own
 (build/flow/results/asap7/m2l/grade1100), never into the 1.1 results, and
 reads the grade's constraints from the design copy. The copy's

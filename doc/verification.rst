@@ -655,13 +655,16 @@ add through the SRAM model, which drives X after an edge without a read, so
 a stall in that cycle would corrupt a compared word. The lane unit bench
 (tests/unit/lane) withholds a stall drawn for that cycle, the environment that
 the proof gives, and counts the withheld draws. The figures of the sign-off
-function checks on the mended RTL (run 49, commit 05d13a2) are given in the
-following table.
+function checks on the mended RTL (run 49, commit 05d13a2, for 1.0; run 53,
+the make signoff of release 1.2.3, for all three) are given in the following
+table.
 
 ======  ====================  ==========================  ===========================
 Copy    Lines, branches       Mutants, default draw       Survivor
 ======  ====================  ==========================  ===========================
 1.0     830/831, 219/220      30/30, 20/20                none
+1.1     844/845, 227/228      30/30, 20/20                none
+Grade   844/845, 227/228      30/30, 20/20                none
 ======  ====================  ==========================  ===========================
 
 8 Core Reset across a Delivery
@@ -707,7 +710,9 @@ RTL of commit 56fbcfe (release 1.2.2)       fail, 92, 84, 84 and 84 of 905 trial
 
 The runs above are the working runs of run 49 (the grade row on a 1.1 copy
 with clk set to 0.909 ns); make signoff runs the script on 1.0, 1.1 and the
-grade, and CI on 1.0. Only rst_n moves across the delivery; presetn alone and
+grade, and CI on 1.0. In run 53, the make signoff of release 1.2.3, the
+1.0, 1.1 and grade rows gave the figures above, and the copy without the
+phase check failed on each. Only rst_n moves across the delivery; presetn alone and
 both resets together across a delivery are checked by the sign-off bench's
 reset runs and by a scratch campaign of the review (design review, section
 6), not by this bench. The APB unit bench of the locked 1.1

@@ -490,3 +490,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 53
+     - 2026-12-26
+     - make signoff of d8f3070 (release 1.2.3): 1.0, the 1.1 ECO and the grade routed and signed off, SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, every step passed; the figures are those of 1.0 (1.1 +49.8/+6.7, grade +12.4/+6.7)
+     - +52.2
+     - 0.0
+     - +6.9
+     - 0
+     - 0
+     - \-

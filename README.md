@@ -16,66 +16,52 @@ keep-out in the northeast corner.
 
 ## Status
 
-**Main is not yet signed off.** Since commit 05d13a2 its RTL carries two
-mends that release 1.2.2 (commit 6142f9d, the last release signed off at all
-three levels) lacks: the register side of the status handshake captures a
-snapshot only when the snapshot's phase matches its request, so a core reset
-across a delivery no longer sets a cleared EVENT bit a second time, and the
-lanes' local-accumulator hold, which no stall reached, is removed. The new
-layout is not yet signed off. Run 50 (make signoff of 05d13a2) failed
-sign-off of m2l on the die goal alone, because the flow derived the outline
-from each synthesis and the smaller netlist shrank it; the flow now keeps the
-outline fixed at RTL freeze (commit d0b2bac). Run 51 (make signoff of
-d0b2bac) routed 1.0 on the frozen outline with setup +41.7 ps and hold +4.2
-ps, but sign-off of m2l failed on clock slew at TT (63.5 ps on seven flops of
-lane 2's S4 and S5 control, limit 60 ps) and scripts/check_targets.tcl on the
-port registers of clk (+30.3 ps, window 30 ps); the cause and two trials are
-in runs/051-make-signoff-clock-slew.rst. After CTS the flow now moves the
-level buffers that feed the macro clock buffers to the median of their loads
-and the far registers of a slow clock leaf onto a buffer of their own. From
-run 51's placement, carried through routing in a working run (run 52), the
-1.0 block then passed every sign-off check but record, which compares with
-the figures recorded from release 1.2.2's layout: clocks with 44.0 ps of
-clock slew at TT, slack with setup +52.2 ps and hold +6.9 ps, drop 2.76 %,
-drc and lvs; scripts/check_targets.tcl passed too (port registers of clk
-+24.2 ps). It is not yet built by make signoff, and its 1.1 ECO and grade are
-not run. The 1.1 and
-grade levels wait for a 1.0 block that passes. The figures of main below are
-those of release 1.2.2 (run 47, commit efd54fd), whose RTL lacks the two
-mends.
+**Release 1.2.3 is main, signed off at all three levels.** One `make
+signoff` in a clean clone of d8f3070, with build/ linked to an empty folder
+and PATH and an empty HOME as the whole environment (flow run 53), built the
+1.0 block, the 1.1 ECO and the 1.1 GHz grade m2l_1100 and passed every step,
+with SIGNOFF PASS on m2l, m2l_eco1 and m2l_1100; `signoff run
+signoff/m2l_1100.toml --release` on that build is run 54 (Releases below).
+Release 1.2.3 mends two faults that release 1.2.2 keeps: the register side of
+the status handshake captures a snapshot only when the snapshot's phase
+matches its request, so that no reset of either domain makes it take a
+snapshot that it has already delivered (m2l Interface Specification,
+sections 3 and 5), and the lanes' local-accumulator hold, which no stall
+reached, is removed. Its layout is new: the outline is fixed at RTL freeze
+(core 163.728 x 116.370 um, a flow setting), and after the clock tree the
+flow moves the level buffers that feed the macro clock buffers to the median
+of their loads and the far registers of a slow clock leaf onto a buffer of
+their own (flow/cts_post.tcl).
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 
-The picture is the routed 1.0 block of release 1.2.2 (run 43, rebuilt by
-runs 44 and 47). Main keeps its floorplan, outline and pins.
+The picture is the routed 1.0 block of release 1.2.3 (run 53): operator
+SRAMs at the west edge, the four lanes' bank pairs around the hub, and the
+keep-out in the northeast corner.
 
-Releases 1.0 to 1.2.2 keep two faults that main mends: a core reset whose
-rst_n falls within a few ns of a status delivery can set an EVENT bit that the
-host has just cleared a second time (92 of the 905 trials of the core-reset
-bench on the RTL of release 1.2.2, run 49), and each lane carries a
-local-accumulator hold that nothing sets. Releases 1.0 to 1.2.1 (table below)
-were signed off, and each keeps a further fault that main and release 1.2.2
-mend: a host that sends the multipole vector of a step only after
-STEP_COUNT, or in 1.1 and 1.2 STEP_MATCH, shows the previous step complete
-hangs them for good. The sequencer started a step right behind the previous
-one without its vector, and the global stall then held the previous step short
-of its last accumulator write. Main starts such a step only once its whole
-vector is written, or else at the previous step's last accumulator write (m2l
-Interface Specification, section 2.5). The timing with the streams keeping up
-is unchanged, so the sustained workload stays at 974 cycles a step. Release
-1.1 adds a step-count match interrupt (STEP_TARGET at 0x018 and
-EVENT.STEP_MATCH, section 3.1) as an ECO on the routed 1.0 database, and
-release 1.2 is the 1.1 GHz speed grade m2l_1100, a round of in-place Vt swaps
-on the routed 1.1 database (m2l 1.1 GHz Speed Grade Plan, doc/grade.rst).
-Main builds all three levels from the mended RTL, and the grade's round
-chooses 132 swaps on the mended 1.1 layout (161 on that of release 1.1).
+Releases 1.0 to 1.2.2 keep two faults that release 1.2.3 mends: a core reset
+whose rst_n falls within a few ns of a status delivery can set an EVENT bit
+that the host has just cleared a second time (92 of the 905 trials of the
+core-reset bench on the RTL of release 1.2.2, run 49), and each lane carries
+a local-accumulator hold that nothing sets. Releases 1.0 to 1.2.1 keep a
+further fault that releases 1.2.2 and 1.2.3 mend: a host that sends the
+multipole vector of a step only after STEP_COUNT, or in 1.1 and 1.2
+STEP_MATCH, shows the previous step complete hangs them for good. Main
+starts such a step only once its whole vector is written, or else at the
+previous step's last accumulator write (m2l Interface Specification, section
+2.5), and the sustained workload stays at 974 cycles a step. Release 1.1 adds
+a step-count match interrupt (STEP_TARGET at 0x018 and EVENT.STEP_MATCH,
+section 3.1) as an ECO on the routed 1.0 database, and release 1.2 is the
+1.1 GHz speed grade m2l_1100, a round of in-place Vt swaps on the routed 1.1
+database (m2l 1.1 GHz Speed Grade Plan, doc/grade.rst); on the layout of
+release 1.2.3 the round swaps 118 cells.
 
 ![Routed m2l_1100 block](doc/images/m2l_1100_routed.png)
 
-The picture is the routed grade of main on the mended layout (run 46),
-equal to its 1.1 block in every shape but the 132 swapped cells' Vt layers.
-The picture of those cells by the class of the path through them is
-doc/images/m2l_1100_swaps.png (run 46), beside doc/images/m2l_1100_paths.png
+The picture is the routed grade of release 1.2.3 (run 53), equal to its 1.1
+block in every shape but the 118 swapped cells' Vt layers. The picture of
+those cells by the class of the path through them is
+doc/images/m2l_1100_swaps.png (run 53), beside doc/images/m2l_1100_paths.png
 of the 30 endpoints that failed at 909 ps before the round on the layout of
 release 1.1 (run 27).
 
@@ -83,7 +69,8 @@ release 1.1 (run 27).
 
 Each release below was signed off by one `make signoff` and `--release`.
 Releases 1.0 to 1.2.1 keep the step-order fault described above; release
-1.2.2 is the first with the mended step start, at all three levels.
+1.2.2 is the first with the mended step start, and release 1.2.3 the first
+with the status-capture mend, at all three levels.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -92,70 +79,72 @@ Releases 1.0 to 1.2.1 keep the step-order fault described above; release
 | 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.2 | 6142f9d (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
+| 1.2.3 | the commit that adds this row (design, flow and check files equal to d8f3070) | flow run 53 (make signoff in a clean clone of d8f3070, empty build and HOME, PATH alone); `--release` run 54 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100; `--release` on m2l_1100: run 54 |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-### Release 1.2.2 (flow run 47)
+### Release 1.2.3 (flow run 53)
 
-The table gives the 1.0 level of release 1.2.2 from run 47, make signoff in
-a clean clone of efd54fd. Its netlist, DEF and parasitics are those of runs 43 and
-44 (the databases differ only in the numbering of two pin-access patterns),
-so the figures of the three runs are equal.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 47 |
-| Setup at SS, 5 % OCV, func and shift | no negative slack | +28.0 ps (func), +631.0 ps (shift) | sign-off slack, run 47 |
-| Hold at SS and FF | no negative slack | +7.5 ps (FF), +36.6 ps (SS) | sign-off slack, run 47 |
-| Slew, capacitance | Liberty limits | worst slew 0.2646 ns at FF (0.32 allowed), none over; capacitance 16.2 fF (23.0 allowed) | sign-off electrical, run 47 (run 41: 43 pins over, worst 0.3662 ns) |
-| Static IR drop, each rail | at most 3 % | VDD 2.65 %, VSS 2.69 % | sign-off ir, run 47 |
-| SLVT share | at most 28 % of cells | 0.4 % (169 of 47,306) | scripts/check_targets.tcl, run 47 |
-| Port registers, clk and pclk | 30 ps | +23.2 ps (clk), +1.4 ps (pclk) | scripts/check_targets.tcl, run 47 |
-| Clock spread and insertion, clk | | 48.6 ps, 290.6 ps latest | scripts/check_targets.tcl, run 47 |
-| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 47 |
-| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 840/841, branches 224/226; mutants 30/30 and 19/20 (the survivor is the accumulator hold, proved never set); 24 of 24 | sign-off, run 47 |
-| test=order, step checker, sequencer proofs | pass | 52 steps within the bound (longest 1,019.4 of 1,172.0 ns); 452,303 cycles, no violation; PASS | make signoff steps, run 47 |
-| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh, run 47 |
-| Cells | about 50,000 placed | 47,306 placed, 40,467 synthesized | sign-off placement and size, run 47 |
-| Power, sustained workload | | 111.4 mW (macros 89.9 mW, estimate) | sign-off power, run 47 |
-
-#### 1.1 level of release 1.2.2 (run 47)
+The table gives the 1.0 level of release 1.2.3 from run 53, make signoff in
+a clean clone of d8f3070. The figures of release 1.2.2 (run 47) are in the
+record of that run, runs/047-make-signoff-all-levels.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and shift | no negative slack | +24.4 ps (func), +350.0 ps (shift) | sign-off slack of m2l_eco1, run 47 |
-| Hold at SS and FF | no negative slack | +8.6 ps (FF), +35.8 ps (SS) | sign-off slack, run 47 |
-| Static IR drop, each rail (TT) | at most 3 % | VDD 2.66 %, VSS 2.69 % | sign-off ir, run 47 |
-| Frozen 1.0 database | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | pass; exceptions name the 79 swept cells and 35 added flops | sign-off frozen, run 47 |
-| cells_added | at most 560 | 472 (79 removed) | sign-off goals, run 47 |
-| nets_rerouted | at most 1,225 | 972 | sign-off goals, run 47 |
-| Equivalence with the resynthesized RTL, RTL comparison | pass | pass | sign-off equiv and rtl, run 47 |
-| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 854/855, branches 232/234; mutants 30/30 and 19/20; 24 of 24 | sign-off, run 47 |
-| Scan, four-state, APB unit bench | pass | 17 chains; 3 reset orders (3,897 samples); 71 deliveries | make signoff steps, run 47 |
-| test=order, step checker | pass | 104 steps within the bound (longest 1,019.5 of 1,172.0 ns, 52 seen by STEP_MATCH); 559,851 cycles, no violation | make signoff steps, run 47 |
-| Port registers, clk and pclk | 30 ps | +26.0 ps (clk), +2.6 ps (pclk); clk spread 48.9 ps, insertion 292.8 ps; SLVT 0.4 % | scripts/check_targets.tcl, run 47 |
-| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree; the views fault test caught 5 of 5 | scripts/compare_views.sh, run 47 |
-| Router, incremental | ends at 0 violations | DRT-1231 stopped attempts 1 and 2 (pass 1 and pass 3); attempt 3 with both nets' wires removed: 1,951, 599, 533, 8, 4, 4, 0 | eco/route.sh, run 47 |
+| Offset step, sustained workload | at most 1,050 cycles | 974 cycles | sign-off bench, `test=workload`, run 53 |
+| Setup at SS, 5 % OCV, func and shift | no negative slack | +52.2 ps (func), +592.9 ps (shift) | sign-off slack, run 53 |
+| Hold at SS and FF | no negative slack | +6.9 ps (FF), +22.4 ps (SS) | sign-off slack, run 53 |
+| Slew, capacitance | Liberty limits | worst slew 0.2626 ns at SS (0.32 allowed), none over; capacitance 10.5 fF (23.0 allowed) | sign-off electrical, run 53 |
+| Clock slew at TT | at most 60 ps | 44.0 ps | sign-off clocks, run 53 |
+| Static IR drop, each rail | at most 3 % | VDD 2.54 %, VSS 2.76 % | sign-off ir, run 53 |
+| SLVT share | at most 28 % of cells | 0.3 % (153 of 46,685) | scripts/check_targets.tcl, run 53 |
+| Port registers, clk and pclk | 30 ps | +24.2 ps (clk), +3.5 ps (pclk) | scripts/check_targets.tcl, run 53 |
+| Clock spread and insertion, clk | | 63.2 ps, 303.1 ps latest | scripts/check_targets.tcl, run 53 |
+| Outline | 1.4:1, fixed at RTL freeze | 165.888 x 118.530 um, 19,663 um2 | sign-off goals, run 53 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 53 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 830/831, branches 219/220; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 53 |
+| test=order, step checker, sequencer proofs | pass | 52 steps within the bound (longest 1,019.4 of 1,172.0 ns); 452,303 cycles, no violation; PASS (four properties) | make signoff steps, run 53 |
+| Core-reset bench | no event reported twice, none lost over 20 ns before the reset | 905 trials at each of 4 pclk phases pass; the copy without the phase check fails | tests/event_reset/run.sh, run 53 |
+| Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh, run 53 |
+| Cells | about 50,000 placed | 46,685 placed, 39,976 synthesized | sign-off placement and size, run 53 |
+| Power, sustained workload | | 110.8 mW (macros 89.9 mW, estimate) | sign-off power, run 53 |
 
-#### Grade m2l_1100 of release 1.2.2 (run 47)
+#### 1.1 level of release 1.2.3 (run 53)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and shift | no negative slack; aim +15 ps in func | +17.2 ps (func), +259.0 ps (shift) | sign-off slack of m2l_1100, run 47 |
-| Hold at SS and FF | no negative slack; aim no lower than release 1.1's +9.8 ps at FF | +35.8 ps (SS), +8.6 ps (FF): the aim is not met as written, the mended 1.1 block being at +8.6 ps itself | sign-off slack, run 47 |
-| Static IR drop at SS, each rail | at most 3 % | VDD 2.11 % (13.3 mV), VSS 2.09 % (13.2 mV) | sign-off ir, run 47 |
-| Power at SS, sustained workload | | 63.46 mW (macros 44.15 mW, estimate; leakage 0.34 mW) | sign-off power, run 47 |
-| SLVT share | at most 28 % of cells | 0.6 % (301 of 47,699); the copy at 40 % SLVT fails | scripts/check_targets.tcl and tests/targets_slvt.sh, run 47 |
-| Broadcast and bank address paths | none under +25 ps | none under +120 ps | grade/paths.tcl on the sign-off run of run 46 |
-| Frozen 1.1 database | ports, pins, pin order, outline, placement, clock tree, logic, M8 and M9 kept | pass, no exception | sign-off frozen, run 47 |
-| cells_resized, cells_added, nets_rerouted | at most 177, 0, 0 | 132, 0, 0 | sign-off goals, run 47 |
-| Bench at 0.909 ns, coverage, mutants, gate simulation | pass | 12 runs; lines 854/855, branches 232/234; mutants 30/30 and 19/20; 24 of 24 | sign-off, run 47 |
-| Scan, four-state, APB unit bench, test=order, step checker | pass | 17 chains; 3 reset orders (4,209 samples); 71 deliveries; 104 steps (longest 929.6 of 1,073.5 ns); 565,727 cycles, no violation | make signoff steps, run 47 |
-| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 47 |
-| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 47 |
+| Setup at SS, func and shift | no negative slack | +49.8 ps (func), +419.1 ps (shift) | sign-off slack of m2l_eco1, run 53 |
+| Hold at SS and FF | no negative slack | +6.7 ps (FF), +23.3 ps (SS) | sign-off slack, run 53 |
+| Static IR drop, each rail (TT) | at most 3 % | VDD 2.55 %, VSS 2.76 % | sign-off ir, run 53 |
+| Frozen 1.0 database | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | pass; exceptions name the 90 swept cells and 35 added flops | sign-off frozen, run 53 |
+| cells_added | at most 560 | 483 (90 removed) | sign-off goals, run 53 |
+| nets_rerouted | at most 1,225 | 1,027 | sign-off goals, run 53 |
+| Equivalence with the resynthesized RTL, RTL comparison | pass | pass | sign-off equiv and rtl, run 53 |
+| Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 844/845, branches 227/228; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 53 |
+| Scan, four-state, APB unit bench, core-reset bench | pass | 17 chains; 3 reset orders (3,897 samples); 71 deliveries; 905 trials at each of 4 pclk phases | make signoff steps, run 53 |
+| test=order, step checker | pass | 104 steps within the bound (longest 1,019.5 of 1,172.0 ns, 52 seen by STEP_MATCH); 559,851 cycles, no violation | make signoff steps, run 53 |
+| Port registers, clk and pclk | 30 ps | +25.0 ps (clk), +3.9 ps (pclk); clk spread 64.0 ps, insertion 304.1 ps; SLVT 0.3 % | scripts/check_targets.tcl, run 53 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree; the views fault test caught 5 of 5 | scripts/compare_views.sh, run 53 |
+| Router, incremental | ends at 0 violations | DRT-1231 stopped attempt 1 (third pass); attempt 2 with that net's wires removed: 2,056, 668, 638, 39, 0 | eco/route.sh, run 53 |
+
+#### Grade m2l_1100 of release 1.2.3 (run 53)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, func and shift | no negative slack; aim +15 ps in func | +12.4 ps (func), +328.1 ps (shift): the aim is not met | sign-off slack of m2l_1100, run 53 |
+| Hold at SS and FF | no negative slack; aim no lower than release 1.1's +9.8 ps at FF | +23.3 ps (SS), +6.7 ps (FF): the aim is not met, the 1.1 block being at +6.7 ps itself | sign-off slack, run 53 |
+| Static IR drop at SS, each rail | at most 3 % | VDD 1.95 % (12.3 mV), VSS 2.23 % (14.0 mV) | sign-off ir, run 53 |
+| Power at SS, sustained workload | | 62.90 mW (macros 44.14 mW, estimate; leakage 0.32 mW) | sign-off power, run 53 |
+| SLVT share | at most 28 % of cells | 0.6 % (271 of 47,078); the copy at 40 % SLVT fails | scripts/check_targets.tcl and tests/targets_slvt.sh, run 53 |
+| Frozen 1.1 database | ports, pins, pin order, outline, placement, clock tree, logic, M8 and M9 kept | pass, no exception | sign-off frozen, run 53 |
+| cells_resized, cells_added, nets_rerouted | at most 177, 0, 0 | 118, 0, 0 | sign-off goals, run 53 |
+| Bench at 0.909 ns, coverage, mutants, gate simulation | pass | 12 runs; lines 844/845, branches 227/228; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 53 |
+| Scan, four-state, APB unit bench, test=order, step checker, core-reset bench | pass | 17 chains; 3 reset orders (4,209 samples); 71 deliveries; 104 steps (longest 929.6 of 1,073.5 ns); 565,727 cycles, no violation; 1,194 trials at each of 4 pclk phases at 0.909 ns | make signoff steps, run 53 |
+| Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 53 |
+| DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 53 |
 
 The tables that follow give the signed-off releases, on the layouts of
 releases 1.0 to 1.2.1.
@@ -327,8 +316,7 @@ signed off, first in a working build (runs 45 and 46) and then, with every
 level and step, from one clean `make signoff` (run 47) with `--release`
 (run 48).
 
-Closed for the status-capture mend (runs 49 to 52), in RTL and checks only:
-the snapshot's phase in the status handshake with the core-reset bench
+Closed for release 1.2.3 (runs 49 to 54): the snapshot's phase in the status handshake with the core-reset bench
 (tests/event_reset/run.sh on 1.0, 1.1 and the grade in make signoff, on 1.0
 in CI; it fails on the RTL of release 1.2.2 and on its own copy without the
 phase check); the removal of the lanes' accumulator hold with the proof that
@@ -336,40 +324,46 @@ no stall meets the cycle after a pass 3 accumulator read, whose counter-run
 fails on the step start of release 1.2.1; sign-off's function checks on the
 mended RTL with 30 of 30 and 20 of 20 mutants caught and no survivor (run
 49); a review of the mend (design review, section 6); the outline of the
-block kept fixed at RTL freeze by the flow (run 50); and the m2l Interface
-Specification, section 2.4, stating that the emitter reads one coefficient
-at each edge.
+block kept fixed at RTL freeze by the flow (run 50); the two clock-tree
+changes after CTS that took the clock slew at TT from 63.5 to 44.0 ps and
+the clk port registers back inside their window (runs 51 and 52); the
+frozen exceptions of the 1.1 ECO written by eco/frozen.py from its edit; the
+m2l Interface Specification, section 2.4, stating that the emitter reads one
+coefficient at each edge; and all three levels built and signed off from one
+clean `make signoff` (run 53) with `--release` (run 54).
 
 Open:
 
-* The layout and sign-off of main's RTL at all three levels (runs 50 to 52
-  above). The frozen exceptions of signoff/m2l_eco1.toml were written by
-  eco/frozen.py from the ECO edit on run 52's working layout (90 cells
-  removed, 35 flops added, the same 90 as the edit on run 51's layout, which
-  shares its placement); the ECO was stopped after its edit there, so its
-  route, the 1.1 sign-off and the grade have not run on the new netlist. A
-  make signoff whose ECO record differs needs the list written again.
-* The ECO's incremental route on the mended layout stops twice on DRT-1231,
-  at the same two pins in every run, on nets that it does not touch, and
-  only the third attempt routes; at about 20 minutes a router pass at 8
-  threads, against about 5 on the layout of release 1.0 (run 21), the ECO
-  takes about 2 h 25 min and a full make signoff about 5 h 40 min. Both
-  pins are cut by the edge of a router worker in the pass that stopped (run
-  47, section 5), but thousands of other pins are cut by such edges without
-  a stop, so the cause is not complete and no check before routing names
-  the pins.
+* The ECO's incremental route stops on DRT-1231 at a pin of a net that it
+  does not touch, and routes only in a later attempt with that net's wires
+  removed (eco/route.sh): on the layout of release 1.2.3 once, at SE of lane
+  3's u_cmac/s6_imag[16] in the third pass (run 53), on that of release
+  1.2.2 twice (runs 44, 45 and 47). make eco1 takes about 2 h 10 min at 8
+  threads, and a full make signoff about 5 h. On the layout of release
+  1.2.2 both pins were cut by the edge of a router worker in the pass that
+  stopped (run 47, section 5), but thousands of other pins are cut by such
+  edges without a stop, so the cause is not complete and no check before
+  routing names the pins.
 * The slew stage after routing is in the flow, but its route path stopped
   on DRT-1231 in run 42 and is unproven; on a clean block it changes nothing.
   It still retries the route in the stopped session and does not check the
   router's final count, as the ECO round did up to run 44.
-* The grade's hold at FF is +8.6 ps, under the aim of release 1.1's +9.8 ps
-  (m2l 1.1 GHz Speed Grade Plan, section 5.1): the mended 1.1 block is at
-  +8.6 ps at the same endpoint, on a path through no swapped cell. Sign-off's
-  bar (no negative slack) is met.
-* The databases of make signoff are not byte-identical from run to run from
-  global routing on: the pin access after global routing runs on 8 threads
-  and numbered two new patterns differently in runs 44 and 47. Netlists, DEF
-  and parasitics were identical at every level.
+* The grade of release 1.2.3 misses both aims of the m2l 1.1 GHz Speed
+  Grade Plan (section 5.1), while sign-off's bars (no negative slack) are
+  met (run 53). Its hold at FF is +6.7 ps, under release 1.1's +9.8 ps: the
+  1.1 block of release 1.2.3 is at +6.7 ps at the same endpoint (lane 2's
+  s10_result_imag[15] to its accumulator bank's wdata_in[47]), on a path
+  through no swapped cell. Its setup in func is +12.4 ps, under the aim of
+  +15 ps, at the operator buffer's data gate enable (from op_tvalid), after
+  a round of 118 swaps; why the choice stops there on this layout was not
+  analysed.
+* The databases of make signoff are not always byte-identical from run to
+  run from global routing on: the pin access after global routing runs on 8
+  threads and numbered two new patterns differently in runs 44 and 47.
+  Netlists, DEF and parasitics were identical at every level. Run 53's
+  databases up to global routing, and its final netlists and DEF at every
+  level, equal those of the working runs of run 52 and its rehearsal (the
+  ECO route there at 6 threads).
 
 * The 1.0 ECO stage's own repair path (flow/eco.tcl, which removes every signal
   wire and routes the block again) stays unproven and stays as released. From
@@ -383,10 +377,8 @@ Open:
   to the views' own 49.9 mW. With the specification's power alone, the drop
   of release 1.1 at SS is 2.00 % on VDD and 1.95 % on VSS (run 26).
 * The grade's paths through the macros rest on typical-only views with
-  derates and are estimates; its macro class is at +28.8 ps. Its worst
-  endpoint, the operator buffer's data gate enable, is at +17.3 ps, 2.3 ps
-  over the aim; a hold buffer on the fill-count branch would let two more
-  cells take SLVT, and was not needed.
+  derates and are estimates; on the layout of release 1.2 its macro class
+  was at +28.8 ps (run 29).
 * The sign-off bench allows twelve runs, all used by 1.0, so the step-match
   run of 1.1 is carried inside test=apb (also runnable alone as
   +test=stepmatch). The wrap of STEP_COUNT at 2^32 is checked only by the APB
@@ -433,14 +425,14 @@ Open:
   read X until the next presetn. Two-state logic recovers, but EVENT can keep
   events of the core from before its reset. The review of the status-capture
   mend found it in a scratch run (design review, section 6, T1); it is in
-  release 1.2.2 too, the committed four-state check asserts both resets
-  together and does not reach it, and the mend (the request loaded from the
-  acknowledge at every pclk edge, with a stated power-up order) is not made
-  in this layout.
+  releases 1.2.2 and 1.2.3 too, the committed four-state check asserts both
+  resets together and does not reach it, and the mend (the request loaded
+  from the acknowledge at every pclk edge, with a stated power-up order) is
+  not made.
 * The drop at SS, the drc window review and the classes of the grade's
-  failing paths before the round in this list were run on the layouts of
-  releases 1.1 and 1.2 and are not repeated on main's layout; the grade's
-  paths under +120 ps after the round were classed on it (run 46).
+  paths before and after the round in this list were run on the layouts of
+  releases 1.1 to 1.2.2 and are not repeated on the layout of release
+  1.2.3.
 * The 1.1 bench (eco/bench.patch) fails test=apb at 14 of 18 clk periods away
   from 1.0 ns in its step-match cases (design review finding F1), which only
   the grade's patch fixes. The 1.1 bench is run at 1.0 ns only.
@@ -526,6 +518,17 @@ SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faul
 `signoff lock` then passed in the clone (LOCK PASS). The commits after
 6142f9d add this release check to the records; none changes what make
 signoff builds.
+
+Release 1.2.3 is the commit that adds the record of run 53
+(runs/053-make-signoff-status-capture.rst), the first release with the
+status-capture mend. Its design, flow and check files equal those of commit
+d8f3070, from which one `make signoff` in a clean clone, with build/ linked
+to an empty folder and PATH and an empty HOME as the whole environment (flow
+run 53), rebuilt all three levels and passed 40 of 40 steps; the commits
+between change .ci/run (pytest from Debian where python3 is the system's
+own) and add the run's records, figures, pictures and documents.
+`signoff run signoff/m2l_1100.toml --release` on that build, with the
+release commit checked out, is run 54.
 
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and

@@ -172,3 +172,23 @@ Not checked by this run: the drop at SS, the drc window review and the
 classes of the grade's failing paths at 909 ps before the round, which stay
 those of the layouts of releases 1.1 to 1.2.2; the drc check ran its deck on
 the default draw of 41 windows.
+
+6 Release Check (Run 54)
+========================
+
+Commit 321916b adds this record (up to section 5), runs/signoff.csv as the
+run wrote it, the pictures and documents, and a change of .ci/run; its
+design, flow and check files equal those of d8f3070, and signoff/pending is
+empty. With 321916b checked out in the clone of run 53, ``signoff run
+signoff/m2l_1100.toml --release --out build/signoff/m2l_1100_release -j 12``
+on that build ran from 20:31 to 20:42 UTC and gave:
+
+::
+
+   PASS  drc          3 of 3 items passed, 678 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff lock`` in the clone then gave LOCK PASS (0 of 44 locked files
+missing or changed, 0 pending rows off the locked list).

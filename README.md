@@ -20,8 +20,9 @@ keep-out in the northeast corner.
 signoff` in a clean clone of d8f3070, with build/ linked to an empty folder
 and PATH and an empty HOME as the whole environment (flow run 53), built the
 1.0 block, the 1.1 ECO and the 1.1 GHz grade m2l_1100 and passed every step,
-with SIGNOFF PASS on m2l, m2l_eco1 and m2l_1100; `signoff run
-signoff/m2l_1100.toml --release` on that build is run 54 (Releases below).
+with SIGNOFF PASS on m2l, m2l_eco1 and m2l_1100, and `signoff run
+signoff/m2l_1100.toml --release` on that build passed (run 54, commit
+321916b).
 Release 1.2.3 mends two faults that release 1.2.2 keeps: the register side of
 the status handshake captures a snapshot only when the snapshot's phase
 matches its request, so that no reset of either domain makes it take a
@@ -79,7 +80,7 @@ with the status-capture mend, at all three levels.
 | 1.2 | cc6d998 | flow run 31 (make signoff in a clean clone of cc6d998, empty build and HOME), the same swap set and figures as the working build of run 29; `--release` run 32 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.2 | 6142f9d (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
-| 1.2.3 | the commit that adds this row (design, flow and check files equal to d8f3070) | flow run 53 (make signoff in a clean clone of d8f3070, empty build and HOME, PATH alone); `--release` run 54 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100; `--release` on m2l_1100: run 54 |
+| 1.2.3 | 321916b (design, flow and check files equal to d8f3070) | flow run 53 (make signoff in a clean clone of d8f3070, empty build and HOME, PATH alone); `--release` run 54 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
@@ -519,16 +520,26 @@ SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faul
 6142f9d add this release check to the records; none changes what make
 signoff builds.
 
-Release 1.2.3 is the commit that adds the record of run 53
-(runs/053-make-signoff-status-capture.rst), the first release with the
-status-capture mend. Its design, flow and check files equal those of commit
+Release 1.2.3 is commit 321916b, the first release with the status-capture
+mend. Its design, flow and check files equal those of commit
 d8f3070, from which one `make signoff` in a clean clone, with build/ linked
 to an empty folder and PATH and an empty HOME as the whole environment (flow
 run 53), rebuilt all three levels and passed 40 of 40 steps; the commits
 between change .ci/run (pytest from Debian where python3 is the system's
 own) and add the run's records, figures, pictures and documents.
-`signoff run signoff/m2l_1100.toml --release` on that build, with the
-release commit checked out, is run 54.
+`signoff run signoff/m2l_1100.toml --release` on that build, with 321916b
+checked out (run 54, 11 min at 12 jobs), gave:
+
+```
+PASS  drc          3 of 3 items passed, 678 s
+PASS  goals        6 of 6 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+`signoff lock` then passed in the clone (LOCK PASS). The commits after
+321916b add this release check to the records; none changes what make
+signoff builds.
 
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and

@@ -544,7 +544,7 @@ signoff builds.
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and
 are described in the m2l Integration Notes (doc/integration.rst, sections 10
-and 11).
+to 12).
 
 ## Use
 

@@ -30,6 +30,7 @@ function:
 
 fourstate:
 	bash tests/fourstate/run.sh
+	bash tests/fourstate/powerup.sh
 
 # ----------------------------------------------------------------------------
 # Flow

@@ -382,10 +382,10 @@ two-state logic. The findings are listed in the following table.
      - Fix
      - Test or run
    * - T1
-     - presetn low from power-up to 60 ns and rst_n high at power-up, then low from 56 to 88 ns. In presetn the request is loaded from an acknowledge not yet reset, so it is X, and after presetn it is loaded only on an answer, which X never gives. STATUS, STEP_COUNT, EVENT and irq read X until the next presetn. Also in releases 1.2.2 and 1.2.3.
+     - presetn low from power-up to 60 ns and rst_n high at power-up, then low from 56 to 88 ns. In presetn the request is loaded from an acknowledge not yet reset, so it is X, and after presetn it is loaded only on an answer, which X never gives. STATUS, STEP_COUNT, EVENT and irq read X until both resets are applied again. In two-state logic a snapshot of the core from before its reset can set EVENT bits after presetn.
      - medium
-     - Open. The request loaded from the acknowledge at every pclk edge, the same logic in two-state, makes STATUS and STEP_COUNT known; EVENT then needs a stated power-up order or a clear after the first core reset. Not made in release 1.2.3, whose RTL was fixed before the review.
-     - scratch four-state run of the review (fails as described, passes with the fix); not committed
+     - The m2l Interface Specification (section 5) requires rst_n to be asserted at power-up no later than 32 clk cycles before presetn first rises. The order needs 8 ns at 1.0 GHz, from the acknowledge's clear and its synchronizer. The RTL is unchanged; its synthesized netlist already loads the request at every pclk edge, and still fails in the late order on EVENT and irq.
+     - tests/fourstate/powerup.sh, six orders at six pclk phases on the RTL and final netlist of 1.0, 1.1 and the grade, pass; its counter-run with rst_n falling 20 ns after presetn rises fails at every phase; the lead sweep passes at all phases from 8 ns (run 55)
    * - T2
      - The core-reset bench ran clk and pclk from coincident edges at 1.0 ns only, with rst_n alone.
      - medium

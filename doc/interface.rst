@@ -274,8 +274,9 @@ First delivery after presetn       Never sets STEP_MATCH. A count that reaches
                                    is asserted, is not reported until it next
                                    reaches the target.
 First delivery after power-up      As after presetn. The held count has no reset
-                                   value, and irq and the EVENT read are known
-                                   from the end of presetn.
+                                   value. With the power-up order of section 5,
+                                   irq and the EVENT read are known from the end
+                                   of presetn.
 Wrap of STEP_COUNT at 2^32         The count goes from 2^32 - 1 to 0. A target of
                                    0 is then reached again and STEP_MATCH is set.
 A set and a write of 1 to          The bit stays set, as for every EVENT bit.
@@ -331,6 +332,11 @@ rst_n     32 clk cycles   Clears the core: operator buffers free, descriptor
                           Core events up to 20 ns before rst_n falls may be
                           lost. A snapshot already delivered is never
                           delivered again, so no event is reported twice.
+                          At power-up, rst_n must be asserted no later than
+                          32 clk cycles before presetn first rises (for
+                          example low from power-up) and held for its
+                          minimum length, and it may be released before or
+                          after presetn.
 presetn   8 pclk cycles   Clears EVENT, IRQ_ENABLE, STEP_TARGET and ``irq``.
                           The core runs on, and core events while presetn is
                           asserted are lost. Core events up to 20 ns before
@@ -338,6 +344,20 @@ presetn   8 pclk cycles   Clears EVENT, IRQ_ENABLE, STEP_TARGET and ``irq``.
                           never set by the first delivery after the release
                           (section 3.1).
 ========  ==============  ====================================================
+
+After power-up, either reset can be applied alone, or with the other in any
+order and overlap. The power-up order of ``rst_n`` is needed because the
+register side takes the state of the status handshake from the core's
+acknowledge while ``presetn`` is asserted, and the acknowledge has a defined
+value only after a core reset. The acknowledge is cleared at the third clk
+edge after ``rst_n`` falls and reaches the pclk domain two pclk edges later,
+while the synchronized ``presetn`` is released at the second pclk edge after
+``presetn`` rises. The order therefore needs ``rst_n`` to fall at least three
+clk cycles and one pclk cycle (8 ns at 1.0 GHz) before ``presetn`` rises, and
+32 clk cycles leave 24 ns. If ``rst_n`` falls later, STATUS, STEP_COUNT,
+EVENT and ``irq`` are undefined, and EVENT can hold bits set from the core's
+state before its reset, until both resets are applied again in the power-up
+order.
 
 Each reset input passes two synchronizer stages. The synchronized reset is
 asserted from the second rising edge of its clock after the input falls, and
@@ -386,6 +406,8 @@ Snapshot delivery               every third pclk edge,  every third pclk edge,
 Shortest time between           960 ns                  872.7 ns
 STEP_COUNT changes
 rst_n minimum length            32 clk cycles, 32 ns    32 clk cycles, 29.1 ns
+rst_n before presetn at         32 clk cycles, 32 ns    32 clk cycles, 29.1 ns
+power-up (section 5)
 Bound of each crossing and      1.0 ns                  0.909 ns
 asynchronous reset input
 Status lag behind the core      at most 60 ns           at most 60 ns

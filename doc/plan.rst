@@ -334,7 +334,8 @@ Each domain has its own active-low reset, ``rst_n`` for clk and ``presetn`` for
 pclk. Each is synchronized by two stages in its own domain and then used
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Every
 clock-gate wrapper enables its clock while its domain's synchronized reset is
-asserted, so registers behind a closed gate are reset too. The minimum lengths
+asserted, so registers behind a closed gate are reset too. The minimum lengths,
+and the power-up order in which ``rst_n`` is asserted before ``presetn`` ends,
 are given in the Interface Specification, section Resets.
 
 The modes are ``func`` and ``shift``. In func ``scan_en`` is held at 0 by case

@@ -720,3 +720,82 @@ bench patch instantiates the register side without snapshot_phase, which
 Verilator then ties low, so that bench captures at every second answer only
 (180 of 359 in a working run of run 49);
 it still checks its 71 deliveries.
+
+9 Power-Up Reset Order
+======================
+
+The m2l Interface Specification (section 5) requires ``rst_n`` to be asserted
+at power-up no later than 32 clk cycles before ``presetn`` first rises. In a
+later order the register side loads its handshake request from an
+acknowledge that no core reset has yet defined, and in four-state simulation
+STATUS, STEP_COUNT, EVENT and ``irq`` stay unknown (design review, section 6,
+T1). The synthesized netlist loads the request from the inverted
+acknowledge at every pclk edge, because synthesis removes the enable of that
+register as redundant in two-state logic, but it still takes the core's
+undefined snapshot into EVENT, so it fails in that order too.
+
+tests/fourstate/powerup.sh builds tests/fourstate/powerup_tb.sv on the RTL of
+a level (elaborated by Yosys, as in the four-state reset check) or on a final
+netlist with the kit's cell models, and runs it at the level's clk period
+with pclk's first edge 0, 0.9, 1.8, 2.7, 3.6 and 4.4 ns after clk's. Each run
+holds six copies of the block, with ``presetn`` low from power-up to 100 ns
+and ``rst_n`` as listed in the following table.
+
+=====  =============================================================
+Order  ``rst_n``
+=====  =============================================================
+0      high at power-up, low from 32 clk cycles before ``presetn``
+       rises, for 32 clk cycles (the latest order allowed)
+1      low from 32 clk cycles before ``presetn`` rises to 60 ns after
+2      low from 10 ns for 32 clk cycles, ending before ``presetn``
+3      low from power-up to 40 ns before ``presetn`` rises
+4      low from power-up to 60 ns after ``presetn`` rises
+5      low from 20 ns after ``presetn`` rises for 32 clk cycles, then
+       both resets again 40 ns later, ``presetn`` for 8 pclk cycles
+       and ``rst_n`` for 32 clk cycles from the same edge
+=====  =============================================================
+
+Every control output is checked at each clk and pclk falling edge from the
+point where both synchronized resets of its copy are asserted, and ``irq``
+must be 0 throughout. After both resets have ended and 200 ns more, the host
+writes IRQ_ENABLE = 0x3F and reads ID, STATUS, STEP_COUNT, EVENT and
+IRQ_ENABLE three times. ID must read 0x4D324C01, STATUS, STEP_COUNT and EVENT
+0, and IRQ_ENABLE bits 4:0 must be set. The RTL's assertions, which fire on
+unknown values before the core's first reset, count as failures once their
+copy is judged. The script then runs the counter-run, in which orders 0 and 1
+have ``rst_n`` falling 20 ns after ``presetn`` rises, and requires it to fail
+at every phase. With ``--leads`` it sweeps the lead of orders 0 and 1 instead
+and reports the phases that pass.
+
+The results of run 55 are given in the following table. The netlists are
+the final netlists of run 53, the make signoff of release 1.2.3, whose
+design release 1.2.4 keeps.
+
+==================================  ==============  ==============================
+Design                              Allowed orders  Counter-run
+==================================  ==============  ==============================
+1.0 RTL, clk 1.0 ns                 6 of 6 phases   fails at 6 of 6, STATUS,
+                                                    STEP_COUNT, EVENT and irq X
+1.1 copy, RTL                       6 of 6 phases   fails at 6 of 6, the same
+Grade copy, RTL, clk 0.909 ns       6 of 6 phases   fails at 6 of 6, the same
+1.0 final netlist                   6 of 6 phases   fails at 6 of 6, EVENT bits
+                                                    4:0 and irq X
+1.1 final netlist                   6 of 6 phases   fails at 6 of 6, the same
+Grade final netlist, clk 0.909 ns   6 of 6 phases   fails at 6 of 6, the same
+1.0 RTL of releases 1.0, 1.2.1      6 of 6 phases   fails at 6 of 6, STATUS,
+and 1.2.2                                           STEP_COUNT, EVENT and irq X
+==================================  ==============  ==============================
+
+The lead sweep gives the margin of the stated order. On the 1.0 RTL and
+netlist, orders 0 and 1 pass at 2, 4 and 6 of the six phases with leads of
+4, 6 and 8 ns, and at all six from 8 ns up to 32 ns (0 and 2 ns pass at
+none). On the grade copy at 0.909 ns they pass at all six from 7 ns. The 32
+clk cycles of the specification thus leave 24 ns at 1.0 GHz and 22 ns at 1.1
+GHz over the shortest lead that passed at every phase.
+
+The check has known weaknesses. Only the six phases are run, so the sweep
+bounds the needed lead and does not measure it to the picosecond. The block's
+inputs other than the clocks and resets are held low, so no core event meets
+the power-up, and only one recovery is run, order 5. The netlist runs use
+the kit's cell models with no delays. make signoff runs the check on each
+final netlist, and CI on the RTL of 1.0, 1.1 and the grade.

@@ -508,3 +508,12 @@ something has a record of its own in this folder.
      - 0
      - 0
      - \-
+   * - 55
+     - 2026-12-26
+     - tests/fourstate/powerup.sh on the RTL of 1.0, 1.1 and the grade and on run 53's final netlists: six power-up orders pass at six pclk phases, the counter-run with rst_n after presetn fails at every phase; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

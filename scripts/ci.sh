@@ -32,6 +32,7 @@ placed=build/flow/results/asap7/m2l/base/3_3_place_gp.odb
 step model         python3 -m pytest -q model
 step function      signoff run signoff/m2l.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 step fourstate     bash tests/fourstate/run.sh
+step powerup       bash tests/fourstate/powerup.sh
 step step_check    bash tests/step_check/run.sh
 step step_order    bash tests/step_order/run.sh .
 step event_reset   bash tests/event_reset/run.sh .
@@ -40,6 +41,11 @@ step seq_proof     bash tests/formal/seq_stall/run.sh
 # 1.1 GHz grade: its bench at 0.909 ns and the SRAM view check
 step grade_bench   make m2l_1100-bench
 step grade_views   make m2l_1100-views-fault
+
+# Power-up order on the RTL of 1.1 and the grade
+step eco1_src       make eco1-src
+step eco1_powerup   bash tests/fourstate/powerup.sh build/eco1/src
+step grade_powerup  bash tests/fourstate/powerup.sh build/m2l_1100/src
 
 # Flow through global placement
 step flow          make flow-ci

@@ -52,6 +52,7 @@ fi
   step signoff   signoff_run signoff/m2l.toml --record --out build/signoff/m2l -j "$threads"
   step scan      bash scripts/scan_flush.sh "$results/6_final.v"
   step fourstate bash tests/fourstate/run.sh "$results/6_final.v"
+  step powerup   bash tests/fourstate/powerup.sh . "$results/6_final.v"
   step step_check bash tests/step_check/run.sh
   step step_order bash tests/step_order/run.sh .
   step event_reset bash tests/event_reset/run.sh .
@@ -72,6 +73,7 @@ if [ -f "$eco/6_final.odb" ] && [ -f "$eco/6_final.v" ]; then
     step eco1_signoff   signoff_run signoff/m2l_eco1.toml --record --out build/signoff/m2l_eco1 -j "$threads"
     step eco1_scan      bash scripts/scan_flush.sh build/eco1/m2l_eco1.v
     step eco1_fourstate bash build/eco1/src/tests/fourstate/run.sh "$(pwd)/build/eco1/m2l_eco1.v"
+    step eco1_powerup   bash tests/fourstate/powerup.sh build/eco1/src build/eco1/m2l_eco1.v
     step eco1_unit      sh build/eco1/src/tests/unit/apb/run.sh
     step eco1_step_check bash tests/step_check/run.sh build/eco1/src
     step eco1_step_order bash tests/step_order/run.sh build/eco1/src
@@ -99,6 +101,7 @@ if [ -f "$eco/6_final.odb" ]; then
       step grade_signoff   signoff_run signoff/m2l_1100.toml --record --out build/signoff/m2l_1100 -j "$threads"
       step grade_scan      bash scripts/scan_flush.sh build/m2l_1100/m2l_1100.v
       step grade_fourstate bash build/m2l_1100/src/tests/fourstate/run.sh "$(pwd)/build/m2l_1100/m2l_1100.v"
+      step grade_powerup   bash tests/fourstate/powerup.sh build/m2l_1100/src build/m2l_1100/m2l_1100.v
       step grade_unit      sh build/m2l_1100/src/tests/unit/apb/run.sh
       step grade_step_check bash tests/step_check/run.sh build/m2l_1100/src
       step grade_step_order bash tests/step_order/run.sh build/m2l_1100/src

@@ -16,13 +16,26 @@ keep-out in the northeast corner.
 
 ## Status
 
-**Release 1.2.3 is main, signed off at all three levels.** One `make
-signoff` in a clean clone of d8f3070, with build/ linked to an empty folder
-and PATH and an empty HOME as the whole environment (flow run 53), built the
-1.0 block, the 1.1 ECO and the 1.1 GHz grade m2l_1100 and passed every step,
+**Release 1.2.4 is main, signed off at all three levels.** Its design, flow
+and sign-off configurations are those of release 1.2.3. One `make signoff`
+in a clean clone of d8f3070, with build/ linked to an empty folder and PATH
+and an empty HOME as the whole environment (flow run 53), built the 1.0
+block, the 1.1 ECO and the 1.1 GHz grade m2l_1100 and passed every step,
 with SIGNOFF PASS on m2l, m2l_eco1 and m2l_1100, and `signoff run
-signoff/m2l_1100.toml --release` on that build passed (run 54, commit
-321916b).
+signoff/m2l_1100.toml --release` on that build passed for release 1.2.3
+(run 54, commit 321916b); for release 1.2.4 it is run 56, with the commit
+that adds this paragraph checked out.
+Release 1.2.4 states the power-up order of the resets (m2l Interface
+Specification, section 5): `rst_n` must be asserted no later than 32 clk
+cycles before `presetn` first rises. In a later order the status handshake
+starts from an acknowledge that no core reset has defined, so STATUS,
+STEP_COUNT, EVENT and `irq` are unknown in four-state simulation of the RTL,
+and EVENT in that of the netlist, until both resets are applied again
+(design review, T1). tests/fourstate/powerup.sh checks six orders at six
+pclk phases and fails, as it must, with `rst_n` falling 20 ns after
+`presetn` rises. It passed on the RTL and on run 53's final netlists of all
+three levels (run 55), and runs in CI on the RTL of each level and in make
+signoff on each final netlist.
 Release 1.2.3 mends two faults that release 1.2.2 keeps: the register side of
 the status handshake captures a snapshot only when the snapshot's phase
 matches its request, so that no reset of either domain makes it take a
@@ -40,7 +53,9 @@ The picture is the routed 1.0 block of release 1.2.3 (run 53): operator
 SRAMs at the west edge, the four lanes' bank pairs around the hub, and the
 keep-out in the northeast corner.
 
-Releases 1.0 to 1.2.2 keep two faults that release 1.2.3 mends: a core reset
+Releases 1.0 to 1.2.3 do not state the power-up order, and their RTL fails
+the power-up check in a later order as main's does (run 55 on the 1.0 RTL of
+releases 1.0, 1.2.1, 1.2.2 and 1.2.3). Releases 1.0 to 1.2.2 keep two faults that release 1.2.3 mends: a core reset
 whose rst_n falls within a few ns of a status delivery can set an EVENT bit
 that the host has just cleared a second time (92 of the 905 trials of the
 core-reset bench on the RTL of release 1.2.2, run 49), and each lane carries
@@ -70,8 +85,9 @@ release 1.1 (run 27).
 
 Each release below was signed off by one `make signoff` and `--release`.
 Releases 1.0 to 1.2.1 keep the step-order fault described above; release
-1.2.2 is the first with the mended step start, and release 1.2.3 the first
-with the status-capture mend, at all three levels.
+1.2.2 is the first with the mended step start, release 1.2.3 the first
+with the status-capture mend, at all three levels, and release 1.2.4 the
+first that states the power-up order of the resets.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -81,16 +97,18 @@ with the status-capture mend, at all three levels.
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.2 | 6142f9d (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.3 | 321916b (design, flow and check files equal to d8f3070) | flow run 53 (make signoff in a clean clone of d8f3070, empty build and HOME, PATH alone); `--release` run 54 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
+| 1.2.4 | the commit that adds this row (design and flow files equal to d8f3070; the power-up order in the specification, its check in CI and make signoff) | flow run 53; power-up check run 55 on its RTL and run 53's netlists; `--release` run 56 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100 (run 53); `--release` on m2l_1100: run 56 |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
 
 ## Targets and results
 
-### Release 1.2.3 (flow run 53)
+### Releases 1.2.3 and 1.2.4 (flow run 53)
 
-The table gives the 1.0 level of release 1.2.3 from run 53, make signoff in
-a clean clone of d8f3070. The figures of release 1.2.2 (run 47) are in the
+The table gives the 1.0 level of releases 1.2.3 and 1.2.4, which share their
+design and layout, from run 53, make signoff in a clean clone of d8f3070,
+and the power-up check from run 55 on that run's netlists. The figures of release 1.2.2 (run 47) are in the
 record of that run, runs/047-make-signoff-all-levels.rst.
 
 | Target | Limit | Measured | Run |
@@ -110,10 +128,11 @@ record of that run, runs/047-make-signoff-all-levels.rst.
 | test=order, step checker, sequencer proofs | pass | 52 steps within the bound (longest 1,019.4 of 1,172.0 ns); 452,303 cycles, no violation; PASS (four properties) | make signoff steps, run 53 |
 | Core-reset bench | no event reported twice, none lost over 20 ns before the reset | 905 trials at each of 4 pclk phases pass; the copy without the phase check fails | tests/event_reset/run.sh, run 53 |
 | Scan, four-state | pass | 17 chains flushed; pass (401 samples of 8 control outputs) | scripts/scan_flush.sh and tests/fourstate/run.sh, run 53 |
+| Power-up order, four-state | known outputs and reads in the orders allowed | 6 orders at 6 pclk phases pass on RTL and final netlist; rst_n 20 ns after presetn fails at 6 of 6; 8 ns of lead needed, 32 given | tests/fourstate/powerup.sh, run 55 |
 | Cells | about 50,000 placed | 46,685 placed, 39,976 synthesized | sign-off placement and size, run 53 |
 | Power, sustained workload | | 110.8 mW (macros 89.9 mW, estimate) | sign-off power, run 53 |
 
-#### 1.1 level of release 1.2.3 (run 53)
+#### 1.1 level of releases 1.2.3 and 1.2.4 (run 53)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -127,11 +146,12 @@ record of that run, runs/047-make-signoff-all-levels.rst.
 | Bench, coverage, mutants, gate simulation | pass | 12 runs; lines 844/845, branches 227/228; mutants 30/30 and 20/20; 24 of 24 | sign-off, run 53 |
 | Scan, four-state, APB unit bench, core-reset bench | pass | 17 chains; 3 reset orders (3,897 samples); 71 deliveries; 905 trials at each of 4 pclk phases | make signoff steps, run 53 |
 | test=order, step checker | pass | 104 steps within the bound (longest 1,019.5 of 1,172.0 ns, 52 seen by STEP_MATCH); 559,851 cycles, no violation | make signoff steps, run 53 |
+| Power-up order, four-state | known outputs and reads in the orders allowed | 6 orders at 6 pclk phases pass on RTL and final netlist; the counter-run fails at 6 of 6 | tests/fourstate/powerup.sh, run 55 |
 | Port registers, clk and pclk | 30 ps | +25.0 ps (clk), +3.9 ps (pclk); clk spread 64.0 ps, insertion 304.1 ps; SLVT 0.3 % | scripts/check_targets.tcl, run 53 |
 | Hand-off views | 1.0 pins and outline | 521 pins and the outline agree; the views fault test caught 5 of 5 | scripts/compare_views.sh, run 53 |
 | Router, incremental | ends at 0 violations | DRT-1231 stopped attempt 1 (third pass); attempt 2 with that net's wires removed: 2,056, 668, 638, 39, 0 | eco/route.sh, run 53 |
 
-#### Grade m2l_1100 of release 1.2.3 (run 53)
+#### Grade m2l_1100 of releases 1.2.3 and 1.2.4 (run 53)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -146,6 +166,7 @@ record of that run, runs/047-make-signoff-all-levels.rst.
 | Scan, four-state, APB unit bench, test=order, step checker, core-reset bench | pass | 17 chains; 3 reset orders (4,209 samples); 71 deliveries; 104 steps (longest 929.6 of 1,073.5 ns); 565,727 cycles, no violation; 1,194 trials at each of 4 pclk phases at 0.909 ns | make signoff steps, run 53 |
 | Hand-off views | 1.0 pins and outline | 521 pins and the outline agree | scripts/compare_views.sh, run 53 |
 | DRC, LVS, routing | clean | pass, 0 router markers | sign-off, run 53 |
+| Power-up order, four-state, 0.909 ns | known outputs and reads in the orders allowed | 6 orders at 6 pclk phases pass on RTL and final netlist; the counter-run fails at 6 of 6; 7 ns of lead needed, 29.1 given | tests/fourstate/powerup.sh, run 55 |
 
 The tables that follow give the signed-off releases, on the layouts of
 releases 1.0 to 1.2.1.
@@ -333,6 +354,18 @@ m2l Interface Specification, section 2.4, stating that the emitter reads one
 coefficient at each edge; and all three levels built and signed off from one
 clean `make signoff` (run 53) with `--release` (run 54).
 
+Closed for release 1.2.4 (runs 55 and 56): the power-up order of the resets
+in the m2l Interface Specification, section 5 (`rst_n` asserted no later
+than 32 clk cycles before `presetn` first rises), with the reckoning of the
+8 ns that it needs and what a later order leaves undefined (design review,
+section 6, T1); the power-up check tests/fourstate/powerup.sh, which passes
+in six orders at six pclk phases on the RTL and run 53's final netlists of
+all three levels, fails at every phase with `rst_n` falling 20 ns after
+`presetn` rises, and finds the lead needed by a sweep (run 55, m2l
+Verification Record, section 9), in CI on the RTL of each level and in make
+signoff on each final netlist; and `--release` of the unchanged design with
+the release commit checked out (run 56).
+
 Open:
 
 * The ECO's incremental route stops on DRT-1231 at a pin of a net that it
@@ -419,17 +452,6 @@ Open:
   (tests/event_reset/run.sh) moves rst_n alone across a delivery; presetn
   across a delivery is checked only by the sign-off bench's reset runs and a
   scratch campaign of the review (design review, section 6).
-* In four-state simulation the status handshake stays unknown when presetn
-  ends before a late core reset takes effect (presetn low from power-up to 60
-  ns, rst_n high at power-up and low from 56 to 88 ns): the request is loaded
-  with X in presetn and never again, so STATUS, STEP_COUNT, EVENT and irq
-  read X until the next presetn. Two-state logic recovers, but EVENT can keep
-  events of the core from before its reset. The review of the status-capture
-  mend found it in a scratch run (design review, section 6, T1); it is in
-  releases 1.2.2 and 1.2.3 too, the committed four-state check asserts both
-  resets together and does not reach it, and the mend (the request loaded
-  from the acknowledge at every pclk edge, with a stated power-up order) is
-  not made.
 * The drop at SS, the drc window review and the classes of the grade's
   paths before and after the round in this list were run on the layouts of
   releases 1.1 to 1.2.2 and are not repeated on the layout of release
@@ -541,6 +563,15 @@ SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faul
 321916b add this release check to the records; none changes what make
 signoff builds.
 
+Release 1.2.4 is the commit that adds this paragraph, the first release
+that states the power-up order of the resets. Its RTL, constraints, flow scripts and
+sign-off configurations equal those of commit d8f3070, so run 53 is its
+make signoff; the commits between
+add the power-up check (tests/fourstate/powerup.sh, run on that build's
+netlists in run 55) with its steps in CI and make signoff, the order in the
+m2l Interface Specification, the records and documents. Its `--release`
+check is run 56.
+
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and
 are described in the m2l Integration Notes (doc/integration.rst, sections 10
@@ -555,8 +586,8 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, step checker, test=order, the core-reset bench, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests, and the fault test of the ECO route loop (tests/eco_route/run.sh) |
-| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its timing and slew stages, then `signoff run --record`, scan flush, four-state, step checker, test=order, the core-reset bench, the sequencer proofs, target and floorplan checks, hand-off views and their fault test, beside the 1.1 ECO (`make eco1`); then `signoff` on m2l_eco1 and the same checks on it with its hand-off views in build/handoff-1.1, beside the grade's design copy, SRAM views and swap round (`make m2l_1100-eco`); then `signoff` on m2l_1100 and the same checks with the SLVT fault test and its hand-off views in build/handoff-1.2; then the comparison of the 1.1 and grade views with 1.0 |
+| `make ci` | the landing checks: model tests, bench, coverage and mutants, four-state check, power-up check on the RTL of 1.0, 1.1 and the grade, step checker, test=order, the core-reset bench, the sequencer proofs, the grade's bench and SRAM view check, flow to global placement with its checks, `signoff --early`, floorplan check and its fault tests, and the fault test of the ECO route loop (tests/eco_route/run.sh) |
+| `make signoff` | from a clean checkout: the 1.0 flow to GDS with its timing and slew stages, then `signoff run --record`, scan flush, four-state, power-up check, step checker, test=order, the core-reset bench, the sequencer proofs, target and floorplan checks, hand-off views and their fault test, beside the 1.1 ECO (`make eco1`); then `signoff` on m2l_eco1 and the same checks on it with its hand-off views in build/handoff-1.1, beside the grade's design copy, SRAM views and swap round (`make m2l_1100-eco`); then `signoff` on m2l_1100 and the same checks with the SLVT fault test and its hand-off views in build/handoff-1.2; then the comparison of the 1.1 and grade views with 1.0 |
 | `make m2l_1100-eco` | the grade's round on the 1.1 database: sign-off timing of the start, the choice of swaps, the round, final report and GDS under build/flow/results/asap7/m2l/grade1100, and eco/slack.tcl before and after |
 | `make m2l_1100-round-fault` | on a build of `make signoff`: the choice, class and round scripts on 8 bad and good inputs |
 | `make m2l_1100-images` | pictures of the grade's layout and of its swapped cells by class |

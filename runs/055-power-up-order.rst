@@ -103,8 +103,20 @@ leave 24 ns and 22 ns over the shortest lead that passed at every phase.
 4 Release Check
 ===============
 
-Run 56 is ``signoff run signoff/m2l_1100.toml --release`` on run 53's build
-with the release commit of 1.2.4 checked out, made after that commit.
+Run 56 was ``signoff run signoff/m2l_1100.toml --release --out
+build/signoff/m2l_1100_release -j 6`` on run 53's build, in a clone at
+/work/rel18 (the path of run 53) with release commit 9404c6a checked out,
+from 23:04 to 23:26 UTC beside a CI run. Its last lines are given below.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1223 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff lock`` then passed in the clone (0 of 44 locked files missing or
+changed, LOCK PASS).
 
 5 Not Checked
 =============

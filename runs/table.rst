@@ -517,3 +517,12 @@ something has a record of its own in this folder.
      - \-
      - \-
      - \-
+   * - 56
+     - 2026-12-26
+     - signoff run signoff/m2l_1100.toml --release on run 53's build with 9404c6a checked out: SIGNOFF PASS m2l_1100, 30 passed (release 1.2.4); signoff lock passed
+     - +12.4
+     - 0.0
+     - +6.7
+     - 0
+     - 0
+     - \-

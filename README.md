@@ -23,8 +23,8 @@ and an empty HOME as the whole environment (flow run 53), built the 1.0
 block, the 1.1 ECO and the 1.1 GHz grade m2l_1100 and passed every step,
 with SIGNOFF PASS on m2l, m2l_eco1 and m2l_1100, and `signoff run
 signoff/m2l_1100.toml --release` on that build passed for release 1.2.3
-(run 54, commit 321916b); for release 1.2.4 it is run 56, with the commit
-that adds this paragraph checked out.
+(run 54, commit 321916b) and for release 1.2.4 (run 56, commit 9404c6a).
+
 Release 1.2.4 states the power-up order of the resets (m2l Interface
 Specification, section 5): `rst_n` must be asserted no later than 32 clk
 cycles before `presetn` first rises. In a later order the status handshake
@@ -36,6 +36,7 @@ pclk phases and fails, as it must, with `rst_n` falling 20 ns after
 `presetn` rises. It passed on the RTL and on run 53's final netlists of all
 three levels (run 55), and runs in CI on the RTL of each level and in make
 signoff on each final netlist.
+
 Release 1.2.3 mends two faults that release 1.2.2 keeps: the register side of
 the status handshake captures a snapshot only when the snapshot's phase
 matches its request, so that no reset of either domain makes it take a
@@ -49,13 +50,16 @@ their own (flow/cts_post.tcl).
 
 ![Routed 1.0 block of main](doc/images/m2l_main_routed.png)
 
-The picture is the routed 1.0 block of release 1.2.3 (run 53): operator
+The picture is the routed 1.0 block of releases 1.2.3 and 1.2.4 (run 53): operator
 SRAMs at the west edge, the four lanes' bank pairs around the hub, and the
 keep-out in the northeast corner.
 
-Releases 1.0 to 1.2.3 do not state the power-up order, and their RTL fails
-the power-up check in a later order as main's does (run 55 on the 1.0 RTL of
-releases 1.0, 1.2.1, 1.2.2 and 1.2.3). Releases 1.0 to 1.2.2 keep two faults that release 1.2.3 mends: a core reset
+Releases 1.0 to 1.2.3 do not state the power-up order. Their RTL passes the
+power-up check and fails its counter-run as main's does (run 55, on the 1.0
+RTL of releases 1.0, 1.2.1, 1.2.2 and 1.2.3), so they are safe to use only
+in the order that release 1.2.4 states.
+
+Releases 1.0 to 1.2.2 keep two faults that release 1.2.3 mends: a core reset
 whose rst_n falls within a few ns of a status delivery can set an EVENT bit
 that the host has just cleared a second time (92 of the 905 trials of the
 core-reset bench on the RTL of release 1.2.2, run 49), and each lane carries
@@ -97,7 +101,7 @@ first that states the power-up order of the resets.
 | 1.2.1 | 33929ef | flow run 35 (make signoff in a clean clone of 33929ef, empty build and HOME), databases byte-identical to run 31; `--release` run 36 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.2 | 6142f9d (design and flow files equal to efd54fd) | flow run 47 (make signoff in a clean clone of efd54fd, empty build and HOME, PATH alone); `--release` run 48 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
 | 1.2.3 | 321916b (design, flow and check files equal to d8f3070) | flow run 53 (make signoff in a clean clone of d8f3070, empty build and HOME, PATH alone); `--release` run 54 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100, `--release` PASS on m2l_1100 (30 passed) |
-| 1.2.4 | the commit that adds this row (design and flow files equal to d8f3070; the power-up order in the specification, its check in CI and make signoff) | flow run 53; power-up check run 55 on its RTL and run 53's netlists; `--release` run 56 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100 (run 53); `--release` on m2l_1100: run 56 |
+| 1.2.4 | 9404c6a (RTL, constraints, flow scripts and sign-off configurations equal to d8f3070; the power-up order in the specification, its check in CI and make signoff) | flow run 53; power-up check run 55 on its RTL and run 53's netlists; `--release` run 56 | SIGNOFF PASS m2l, m2l_eco1 and m2l_1100 (run 53), `--release` PASS on m2l_1100 (30 passed) |
 
 Release 1.0 was tagged m2l-1.0 when it was made; the tag is not part of the
 repository as delivered, and the commit above names it.
@@ -563,14 +567,26 @@ SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faul
 321916b add this release check to the records; none changes what make
 signoff builds.
 
-Release 1.2.4 is the commit that adds this paragraph, the first release
-that states the power-up order of the resets. Its RTL, constraints, flow scripts and
+Release 1.2.4 is commit 9404c6a, the first release that states the
+power-up order of the resets. Its RTL, constraints, flow scripts and
 sign-off configurations equal those of commit d8f3070, so run 53 is its
 make signoff; the commits between
 add the power-up check (tests/fourstate/powerup.sh, run on that build's
 netlists in run 55) with its steps in CI and make signoff, the order in the
-m2l Interface Specification, the records and documents. Its `--release`
-check is run 56.
+m2l Interface Specification, the records and documents.
+`signoff run signoff/m2l_1100.toml --release` on that build, with 9404c6a
+checked out (run 56, 22 min at 6 jobs), gave:
+
+```
+PASS  drc          3 of 3 items passed, 1223 s
+PASS  goals        6 of 6 items passed, 0 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS m2l_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+`signoff lock` then passed in the clone (LOCK PASS). The commits after
+9404c6a add this release check to the records; none changes what make
+signoff builds.
 
 The hand-off views are built by `make handoff` into build/handoff/ (1.0) and by
 `make signoff` into build/handoff-1.1 (1.1) and build/handoff-1.2 (1.2), and

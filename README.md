@@ -616,6 +616,7 @@ as signed off.
 | `bash tests/step_check/run.sh [build/eco1/src or build/m2l_1100/src]` | the twelve bench runs with a checker bound into the sequencer that no step starts under the spine stall, with the cycles checked in each run |
 | `bash tests/formal/seq_stall/run.sh` | the proofs that no step starts under the spine stall (mutant 91), that no source stall is raised while two steps are in flight, that no stall meets a later step's pass 3 entry in S4 to S10, and that no stall meets the cycle after a pass 3 accumulator read, which the lanes use without a holding register (SymbiYosys, about 4 minutes, exit 2 when undecided), each with its failing counter-case |
 | `bash tests/event_reset/run.sh [build/eco1/src or build/m2l_1100/src]` | the core-reset bench (tb/m2l_event_reset_tb.sv): rst_n falls at 905 points across the delivery of an event while the host clears EVENT, no event may be reported twice and none lost that is over 20 ns older than the reset; then a copy without the snapshot's phase check, which must fail |
+| `bash tests/fourstate/powerup.sh [--leads "NS ..."] [FOLDER [NETLIST]]` | the power-up check (tests/fourstate/powerup_tb.sv): six reset orders at six pclk phases on the RTL of FOLDER (main, build/eco1/src or build/m2l_1100/src) or on a final netlist, then the counter-run with rst_n falling 20 ns after presetn rises, which must fail; `--leads` sweeps the lead of rst_n instead |
 | `make m2l_1100-bench`, `m2l_1100-bench-1000` | the grade's design copy, and its bench with coverage and mutants at 0.909 ns, and the bench at 1.0 ns |
 | `make m2l_1100-views`, `m2l_1100-views-fault` | the SRAM views without power of their own, and the fault test of their check |
 | `make m2l_1100-paths` | on a build of `make signoff`: sign-off timing of the 1.1 layout at 909 ps and the failing endpoints by class with the what-if swaps (run 27) |
